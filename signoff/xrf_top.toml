@@ -1,0 +1,41 @@
+# ============================================================================
+# xrf_top.toml -- sign-off configuration of the block top
+# ============================================================================
+
+include  = "signoff/xrf_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/xrf_top/1_synth.v"
+odb   = "build/xrf_top/6_final.odb"
+gds   = "build/xrf_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xrf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xrf_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "xrf_tile"
+lef  = "build/xrf_tile/views/xrf_tile.lef"
+gds  = "build/xrf_tile/6_final.gds"
+lib  = { slow = "build/xrf_tile/views/xrf_tile_SS.lib", typical = "build/xrf_tile/views/xrf_tile_TT.lib", fast = "build/xrf_tile/views/xrf_tile_FF.lib" }
