@@ -328,16 +328,17 @@ are ignored.
 The tiles occupy the first 4 KB. Tile *t* has its block at byte address
 *t* × 0x200, laid out as in the following table.
 
-=================  ========  ====  ==============================================
-Offset             Name      Acc   Contents
-=================  ========  ====  ==============================================
-8\ *e*             ENTRY_LO  RW    entry *e* bits 31:0, *e* < ``ENTRIES``
-8\ *e* + 4         ENTRY_HI  RW    entry *e* bits 47:32 in ``[15:0]``
-0x1E0              FLAGS     W1C   sticky flags, listed below
-0x1E4              CORRECTED RW    corrected words, ``[15:0]``; a write clears
-0x1E8              UNCORR    RW    uncorrectable words, ``[15:0]``; a write clears
-0x1EC              ENTRIES   RO    the tile's ``ENTRIES``
-=================  ========  ====  ==============================================
+==================  ===========  ====  ==========================================
+Offset              Name         Acc   Contents
+==================  ===========  ====  ==========================================
+8\ *e*              ENTRY_LO     RW    entry *e* bits 31:0, *e* < ``ENTRIES``
+8\ *e* + 4          ENTRY_HI     RW    entry *e* bits 47:32 in ``[15:0]``
+0x1E0               FLAGS        W1C   sticky flags, listed below
+0x1E4               CORRECTED    RW    corrected words, ``[15:0]``; a write clears
+0x1E8               UNCORR       RW    uncorrectable words, ``[15:0]``; a write
+                                       clears
+0x1EC               ENTRIES      RO    the tile's ``ENTRIES``
+==================  ===========  ====  ==========================================
 
 The tile flags are given in the following table. Bits 8 and 9 are read-only
 views of the tile's state.
@@ -375,10 +376,13 @@ reset.
 5.1 Exchange reset
 ------------------
 
-The exchange logic is in reset from the fall of ``exch_rst_n`` until
-``RESET_HOLD`` cycles after the synchronizer has released it, which is 12
-``exch_clk`` edges after the rise of ``exch_rst_n``. The banks keep their
-contents. During this time:
+The exchange reset passes through a two-flop synchronizer and two more
+clocked flops, so that its assertion and its release both reach the logic at
+one clock edge. The exchange logic enters reset at the third ``exch_clk`` edge
+after the fall of ``exch_rst_n``. It stays in reset for ``RESET_HOLD`` cycles
+after the reset has passed those four flops, and so leaves reset at the 12th
+edge after the rise of ``exch_rst_n``. The banks keep their contents. While
+the logic is in reset:
 
 - ``rd<r>_req_ready`` and ``rd<r>_rsp_valid`` are low and requests are not
   taken. Reads outstanding at the reset are lost.
@@ -397,11 +401,12 @@ exchange side out of reset, which takes up to 4 more ``fab_clk`` cycles.
 5.2 Fabric reset
 ----------------
 
-The fabric logic is in reset from the fall of ``fab_rst_n`` until its
-synchronizer releases it, 4 ``fab_clk`` edges after the rise of ``fab_rst_n``.
-During that time ``ahb_hreadyout`` is low, so a transfer that the master
-starts waits in its address phase. The fabric must return ``ahb_hreadyout`` to
-the slave on ``ahb_hready``. No transfer is taken while the slave is in reset.
+The fabric reset passes through a two-flop synchronizer and two more clocked
+flops. The fabric logic enters reset at the third ``fab_clk`` edge after the
+fall of ``fab_rst_n`` and leaves it at the fourth edge after its rise. While
+it is in reset ``ahb_hreadyout`` is low, so a transfer that the master starts
+waits in its address phase. The fabric must return ``ahb_hreadyout`` to the
+slave on ``ahb_hready``. No transfer is taken while the slave is in reset.
 
 A fabric reset ends the transfer in progress. A write withdrawn in this way
 may or may not have taken effect. The exchange side finishes the access it has

@@ -9,10 +9,10 @@ Dingo-XRF filter tile
 The filter tile ``xrf_tile`` is hardened once and placed eight times as
 ``u_tile0`` to ``u_tile7``. It snoops one exchange bus, holds the match
 program, corrects the kept words and hands them to the top through a short
-queue. Its ports are the partition's own. Every input except the bus comes
-from a register of the top, and every output except ``keep_ready``'s partner
-comes from a register of the tile, so no combinational path crosses the
-boundary apart from the bus inputs to S0.
+queue. Its ports are the partition's own. Every functional input except the bus
+comes from a register of the top, and every functional output comes from a
+register of the tile, so the only combinational paths across the boundary are
+those from the bus pins to S0.
 
 1. Ports
 ========

@@ -1,0 +1,163 @@
+.. ===========================================================================
+.. design_review.rst -- faults found in the design and their cover
+.. ===========================================================================
+
+==========================
+Dingo-XRF design review
+==========================
+
+The design of Dingo-XRF was examined before any RTL was written. Concrete
+cases were worked through it step by step, and its area, pin, track, timing,
+clock and power budgets were recomputed. Faults 1 to 10 were found in the
+architecture, and faults 11 to 14 in a second round on the resets and the
+clock-domain crossing. Each fault changed the design as stated, and no
+requirement was eased.
+
+1. Faults
+=========
+
+The faults are listed in the following table. Bench runs are named by their
+``+test`` name, and one run can cover several faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An entry with start 0, count 4, stride 1 and row 0 advances its row on
+       every hit, and the row is read three cycles later. The words land at
+       rows 3, 4, 4 and 4. Words in flight at a sync take the new program's
+       rows.
+     - serious
+     - The winning entry's row, bank and region are registered before the
+       entry advances, and the 12 bits travel with the word.
+     - ``program``
+   * - 2
+     - A tile finishes its program and its root gate closes. An exchange
+       reset in idle then reaches none of its flops, the masks survive, and
+       the next sync lands the old program. At power-up ``tile_live`` is
+       unknown, so the gate and the tile stay unknown.
+     - serious
+     - The synchronized exchange reset forces every gate enable on and is
+       held for ``RESET_HOLD`` cycles after its release.
+     - ``exch_reset``, four-state reset simulation, bench on the netlists
+       from random starts
+   * - 3
+     - After the first sync every program write gets ERROR until count
+       65535. An entry whose last hit lies past 65535 stays live and keeps
+       its tile clocked.
+     - serious
+     - A phase ends when no tile is live or busy and the landing path is
+       empty, or at saturation, which retires the live entries and sets
+       ``MISSED``. Program writes are taken from the end of a phase to the
+       next sync.
+     - ``phase``
+   * - 4
+     - An exchange reset meets a raised request. The fabric side answers
+       ERROR, but the exchange side leaves reset, sees the request and
+       writes. A fabric reset
+       clears the held address while it is sampled, and the write lands in
+       the wrong tile. A stale acknowledge completes the first request after
+       a short fabric reset with old read data.
+     - serious
+     - A request is raised only while the synchronized acknowledge is low.
+       The held address, data and direction have no reset. After its reset
+       the exchange side acts only on a request that it has seen low. The
+       outcome of a withdrawn request is specified.
+     - ``exch_reset``, ``fab_reset``
+   * - 5
+     - The 1,128 lane wires and the read, count and configuration buses,
+       about 1,300 wires, cross a bank column where only M6 is free, about
+       1,130 tracks.
+     - serious
+     - The banks form a row between two crossbar channels of about 25 um,
+       kept under 70% of their horizontal tracks. The die grows to about
+       402 x 232 um.
+     - the top's first global-route congestion map in the run records
+   * - 6
+     - A register added only on the long span from tile 0 to bank 6 makes a
+       legal schedule (tile 0 at count *c*, tile 3 at *c*\ +1) meet at bank
+       6 in one cycle. The slip cascades into overflow.
+     - serious
+     - Every tile and bank pair has the same latency, ``LANDING_LATENCY``.
+       A stage added for timing goes on every path.
+     - ``latency``, ``workload``
+   * - 7
+     - A multicast word from tile 3 wins bank 5, loses bank 1 and retries
+       both. A legal write from tile 0 to bank 5 in between is overwritten,
+       and the landed-word counter counts twice.
+     - moderate
+     - Each word carries a pending bit per target bank. Each granted bank
+       is written once, and only the lost bank is retried.
+     - ``collision``
+   * - 8
+     - Four reads are in flight when ``rd<r>_rsp_ready`` falls. One response
+       register cannot hold the bank output, which lasts one cycle.
+     - moderate
+     - A response buffer of ``READ_SLOTS`` entries per port, with
+       ``rd<r>_req_ready`` from a registered count of free slots.
+     - ``reads``
+   * - 9
+     - The 1,104 bank inputs, with a 50 ps hold, need about five buffers
+       each, and the channel wires of up to 415 um need repeaters. The top
+       comes to about 23,000 cells against 17,000.
+     - moderate
+     - Each bank's clock pin is placed about 60 ps ahead of its write
+       registers, so the hold is met without buffers on every pin. The top's
+       estimate is raised to about 20,500 and reported against the
+       specification's 17,000.
+     - cell counts at the first synthesis and after placement, in the run
+       records
+   * - 10
+     - With VDD and VSS bumps alternating, each bump feeds twice the area,
+       and the top's mesh alone approaches 2% while a tile's own drop is
+       about 0.2%.
+     - moderate
+     - The limits are split 1.9% to the top and 0.5% to the tile at full
+       load, summing to 3% / 1.25. Each bump is fed at the straps under its
+       landing pad.
+     - power-grid run of each level and the summed IR script, not yet run
+   * - 11
+     - After a fabric reset the slave can raise a new request while the
+       exchange side still holds the acknowledge of the withdrawn one,
+       which then completes the new request.
+     - serious
+     - After a fabric reset the slave keeps its request low and holds the
+       next transfer in wait states for longer than the longest
+       exchange-side access plus both synchronizer delays, and until the
+       synchronized acknowledge is low.
+     - ``fab_reset``
+   * - 12
+     - The asynchronous assertion of a reset drives synchronous resets and
+       clock-gate enables directly. Flops reset on different edges, and a
+       gate can pass a short pulse that corrupts a bank row.
+     - serious
+     - Each reset synchronizer is followed by two plain clocked flops, which
+       drive every synchronous reset and gate enable.
+     - four-state reset simulation, bench on the netlists, structural check
+       of the flat netlist (not yet written)
+   * - 13
+     - A read accepted while its bank is being written has nowhere to wait
+       and is lost.
+     - serious
+     - A request queue per read port, as deep as its response slots.
+     - ``reads``
+   * - 14
+     - The first AHB-Lite access after a fabric reset can be lost with an
+       OKAY response.
+     - serious
+     - ``ahb_hreadyout`` is held low until the internal fabric reset ends.
+     - ``fab_reset``
+
+2. Open items
+=============
+
+No run has been made yet, so the cover named above is planned and none of
+it has been seen to pass. The summed IR script has not been run, and the
+structural check of the reset flops in the flat netlist has not been
+written.

@@ -1,0 +1,575 @@
+.. ===========================================================================
+.. specification.rst -- structure, timing and floorplan of Dingo-XRF
+.. ===========================================================================
+
+================================
+Dingo-XRF block specification
+================================
+
+Dingo-XRF is the exchange receive filter and multicast lander of one
+processor cluster. In each exchange phase every cluster sees the same eight
+broadcast buses, each carrying one 128-bit word with 16 SEC-DED check bits
+in every cycle. The block corrects each word, keeps the words that the
+cluster's compiled match program names and writes them into eight landing
+banks at one fixed latency. In the compute phase that follows, the cluster
+reads the banks through two read ports. The match program is loaded over
+AHB-Lite.
+
+The block is built in ASAP7 at 1.0 GHz as eight placements of one hardened
+filter tile (``xrf_tile``) under a block top (``xrf_top``). What is seen at
+its ports and registers is specified in *Dingo-XRF interface and
+programming*, and the tile boundary in *Dingo-XRF filter tile*.
+
+No run has been made yet, so no figure in this document comes from one.
+A figure marked *derived* is computed here from the specification's
+figures. A figure marked *estimate* rests on the SRAM's abstract,
+typical-only model.
+
+1. Design
+=========
+
+The main items of the design are given in the following table.
+
+=======================  ===================================================
+Item                     Value
+=======================  ===================================================
+Levels                   ``xrf_top`` (block), ``xrf_tile`` (hardened)
+Tile instances           ``u_tile0`` to ``u_tile3`` above the spine,
+                         ``u_tile4`` to ``u_tile7`` below it (MX)
+Clocks                   ``exch_clk`` 1.0 ns, ``fab_clk`` 2.0 ns,
+                         asynchronous to each other
+Resets                   ``exch_rst_n``, ``fab_rst_n``, active low
+Landing banks            eight ``fakeram_256x128``, two regions of four
+Bank macro               16.72 x 84 um, single port, pins on the left
+                         edge on M4
+Match entries            ``ENTRIES`` per tile, 32 planned, 24 to 40 accepted
+Landing latency          8 cycles from the bus pins to the bank write
+Landing rate             eight bank writes per cycle, sustained
+Routing layers           tile M1 to M6, top M1 to M7, power on M8 and M9
+=======================  ===================================================
+
+Bank *b* belongs to region *b*/4 and has index *b* mod 4 within it. The
+landing rate does not depend on the number of match entries.
+
+2. Block structure
+==================
+
+2.1 Tile
+--------
+
+Each tile snoops one exchange bus. It holds the match program in flops,
+keeps a running state for each entry (next hit, words remaining, current
+row) and compares the count of each coming word with every entry's next hit.
+The top sends the count ahead of the word, so the hit is known one cycle
+before the word reaches the tile's pins. The bus input registers (S0) load
+only on a hit. The landing row, bank and region of the winning entry are
+registered in the cycle of the hit, before the entry advances, and travel
+with the word. S1 computes the two syndromes, S2 corrects the word, and a
+four-entry queue with a registered head hands the word to the top.
+
+2.2 Top
+-------
+
+The units of the top are given in the following table.
+
+=================  ==========================================================
+Unit               Work
+=================  ==========================================================
+Sync and counter   registers ``xs_sync``, starts a phase and counts the
+                   exchange cycles, with a registered copy of the count near
+                   each tile column
+Enables            one tile-root gate enable per tile, computed a cycle
+                   ahead and registered next to the tile's clock pin
+Landing stage T0   a two-entry buffer per tile in the crossbar channel under
+                   the tile, with a pending bit per target bank
+Crossbar           per bank, a 4-to-1 select in each channel, a 2-to-1 select
+                   at the bank and the bank write registers
+Banks              eight ``xrf_bank`` wrappers, each enabled only in a cycle
+                   with a write or a read
+Read ports         one per region at an end of the spine, with a request queue
+                   and a response buffer of ``READ_SLOTS`` entries each
+Configuration      AHB-Lite slave on ``fab_clk`` and a four-phase crossing to
+                   ``exch_clk``
+Status             phase bit, sticky flags, error and landed-word counters
+=================  ==========================================================
+
+2.3 Data flow
+-------------
+
+A word on bus *i* enters tile *i* on its outer long edge and leaves it on the
+inner edge with its row, bank and region. T0 under the tile holds it and
+sends it toward every bank that its region mask names. The target vectors of
+all tiles are broadcast in both channels, and every T0 computes its own
+grants by the banks' rule (lowest-numbered tile first), so no grant has to
+travel back to T0. The channel select at each bank column picks one of the
+four tiles of its channel, and the select at the bank picks one of the two
+channels. A granted bank is written once and its pending bit is cleared. The
+word leaves T0 when no pending bit is left.
+
+A read request is captured at the end of the spine next to its pins. It waits in
+the port's request queue while its bank is written, reads the bank, and
+returns through the response buffer at the same end. Region 0 is read at the
+left end and region 1 at the right end.
+
+3. Clocks and modes
+===================
+
+3.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+=============  =======  ===================================================
+Clock          Period   Domain
+=============  =======  ===================================================
+``exch_clk``   1.0 ns   tiles, counter, crossbar, banks, read ports and the
+                        exchange side of the configuration crossing
+``fab_clk``    2.0 ns   AHB-Lite slave and the fabric side of the crossing
+=============  =======  ===================================================
+
+The exchange fabric sets ``exch_clk``. The two clocks have no phase
+relation and meet only in the configuration crossing, which also carries the
+exchange side's reset state to the fabric side. The request, the
+acknowledge and the reset state pass through ``xrf_sync_2ff``, and the held
+address, data and direction are sampled only under the synchronized
+request.
+
+3.2 Modes
+---------
+
+The block is timed in the two modes of the following table.
+
+=========  ============  ============  ===========  =============
+Mode       ``exch_clk``  ``fab_clk``   ``scan_en``  ``test_mode``
+=========  ============  ============  ===========  =============
+func       1.0 ns        2.0 ns        0            0
+shift      10 ns         10 ns         1            1
+=========  ============  ============  ===========  =============
+
+In func the constraints hold ``scan_en`` and ``test_mode`` at 0 by case
+analysis. The scan outputs carry no function in that mode and are declared
+false paths there, with that reason written beside the exception.
+
+3.3 Clock structure
+-------------------
+
+The ``exch_clk`` tree starts at the centre of the spine. A block-root gate
+feeds every register except an always-on group, which holds the sync
+register, the counter start, the enable registers, the read request capture
+and the receive side of the configuration crossing. Each tile has its root
+gate right at its clock pin, enabled by ``clk_en``. Below the root gates,
+every pipeline stage and every group of 8 match entries has its own gate.
+Every gate is an ``xrf_clock_gate`` and takes ``scan_en`` as its test
+enable.
+
+The tile-root enable of each tile is computed one cycle ahead from the
+counter state, the tile's ``tile_live`` and ``tile_busy`` and any pending
+configuration access. It is registered next to the tile's clock pin, and
+its timing is given in section 5.3.
+
+The top-level tree drives the clock pin of each tile early by the insertion
+delay of the tile, so the registers of both levels are clocked at one mean
+arrival. The bank clock pins are leaves of the register tree,
+placed about 60 ps ahead of it as given in section 5.4.
+
+4. Resets
+=========
+
+Each clock domain has its own reset, and a reset of one domain leaves the
+other running. Each reset pin drives an ``xrf_reset_sync``, which asserts
+asynchronously and releases after two edges of its clock. Two plain clocked
+flops follow each synchronizer and drive every synchronous reset and every
+forced gate enable of that domain. This keeps the asynchronous assertion
+away from the synchronous logic, so every flop resets on the same edge and
+no gate can pass a short pulse to a bank. The internal reset is asserted at
+the second edge after the pin falls, and synchronously reset registers clear
+at the edge after that. The bank contents are kept through both resets.
+
+The two resets are compared in the following table.
+
+===============  ============  ===========  =============================
+Reset            Synchronizer  Extra hold   Internal reset ends
+===============  ============  ===========  =============================
+``exch_rst_n``   2 edges       2 flops, 8   12 ``exch_clk`` edges after
+                               cycles       the rise
+``fab_rst_n``    2 edges       2 flops      4 ``fab_clk`` edges after
+                                            the rise
+===============  ============  ===========  =============================
+
+4.1 Exchange reset
+------------------
+
+The internal exchange reset forces every clock-gate enable on (block root,
+tile roots, stages and entry groups), so the synchronous resets reach every
+flop even in idle. It is held for ``RESET_HOLD`` cycles after the flops
+release it, so that the enable registers, the tiles and the fabric side all
+see it. The fabric side keeps running. It sees the exchange side's reset
+state through a synchronizer and answers every access to the exchange side
+with ERROR until it has seen the exchange side out of reset.
+
+4.2 Fabric reset
+----------------
+
+A fabric reset returns the AHB-Lite slave to idle and withdraws the request
+in flight. The exchange side finishes an access that it has started, and
+its result is discarded. ``ahb_hreadyout`` is held low until the internal
+fabric reset ends, so no transfer is taken while the slave is in reset.
+
+After a fabric reset the slave keeps its request low. It holds the next
+transfer in wait states for longer than the longest exchange-side access
+plus both synchronizer delays, and until its synchronized acknowledge is
+low. An acknowledge left over from the withdrawn access can therefore never
+complete the new one.
+
+4.3 Configuration crossing
+--------------------------
+
+The crossing is a four-phase request and acknowledge with a held address,
+data and direction. It is safe for a reset of either side alone because of
+three rules:
+
+- The fabric side raises a request only while its synchronized acknowledge
+  is low.
+- The held address, data and direction have no reset, so they never change
+  while the exchange side may sample them.
+- After its own reset the exchange side acts on a request only after it has
+  seen the request low.
+
+The behaviour at the ports during and after each reset is specified in
+*Dingo-XRF interface and programming*, section 5.
+
+5. Timing plan
+==============
+
+5.1 Landing latency
+-------------------
+
+The compiler assumes at most 12 cycles from a word at a tile's bus pins to
+its last bank write. The design reaches the bank in 8, as the following
+table shows for a word on the bus pins in cycle *T*.
+
+=======  ========================  ===================================
+Edge     Stage                     Place
+=======  ========================  ===================================
+T+1      S0 bus registers          tile, first rows at the outer edge
+T+2      S1 syndromes              tile
+T+3      S2 correction             tile
+T+4      queue head                tile, at the inner edge
+T+5      T0 landing stage          crossbar channel under the tile
+T+6      channel select            crossbar channel at the bank column
+T+7      bank write registers      logic column between two banks
+T+8      bank write                bank
+=======  ========================  ===================================
+
+This leaves 4 cycles for stages that placed timing may call for (derived).
+Every path from a tile to a bank has the same latency. A stage added for
+timing goes on every path at the same point and raises the latency of all of
+them, because a difference between paths would turn a legal schedule into a
+collision.
+
+5.2 Bus pins to S0
+------------------
+
+The exchange buses arrive 550 ps after the clock at the block pins. With the
+30 ps setup uncertainty, 420 ps remain from the block pins and 370 ps from
+the tile pins at their budget of 600 ps, each less the setup of S0
+(derived). S0 is therefore placed in the first rows along the outer edge of
+the tile, next to the bus pins.
+
+5.3 Tile-root gate enable
+-------------------------
+
+The enable register is clocked at the mean arrival, after the full insertion
+delay of the top. The root gate sits at the clock pin of the tile, which the
+top drives early by the insertion delay of the tile, so the gate sees almost
+none of that delay. The path from the register to the gate therefore has one
+period less the insertion delay of the tile, less the setup of the gate and
+the uncertainty. The register sits next to the clock pin, so the path is a
+short wire. The flat timing script reports this path across both levels,
+because neither level's own timing sees both of its ends.
+
+5.4 Crossbar and bank inputs
+----------------------------
+
+T0 under tile *k* reaches the select at bank column *j* over up to about
+370 um along its channel. The channel select is registered there, and the
+next cycle covers the 40 um down into the logic column to the bank
+write registers (derived from the floorplan in section 7). Each span has a
+full cycle.
+
+Each bank's clock pin is placed about 60 ps ahead of its write registers.
+The registers then launch new data about 60 ps after the bank edge, which
+covers the 50 ps hold time of the bank (estimate) and the 8 ps hold
+uncertainty on all 138 inputs without hold buffers on every pin. A bank
+clock that arrived later than its registers would do the opposite, so the
+offset must keep this sign. The write path gives up the 60 ps and keeps
+860 ps for the clock-to-output of the registers and the wire, after the
+bank's 50 ps setup and the uncertainty (derived, estimate). It can spare them
+because the registers sit next to the bank.
+
+5.5 Read path
+-------------
+
+The request and response registers sit at the ends of the spine next to
+their pins. The clock-to-output of the bank is 218 ps in its typical-only
+model and is taken as 240 ps with the 10% derate of a typical-only view
+(estimate). The read path gains the 60 ps of the early bank clock, so 790 ps
+remain for the bank select, the wire to the end of the spine and the setup
+of the response register (derived, estimate). The farthest bank of a region
+is about 150 um from its end of the spine (derived).
+
+6. Port budgets
+===============
+
+6.1 Top
+-------
+
+The top's port budgets are the specification's. They are counted from the
+mean clock arrival at the registers. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. The budgets are given
+in the following table.
+
+=============  ===================================  ========  ======  ======
+Interface      Ports                                Clock     Input   Output
+=============  ===================================  ========  ======  ======
+Exchange bus   ``xb<i>_data``, ``xb<i>_check``,     exch_clk  550 ps
+               ``xb<i>_valid``
+Sync           ``xs_sync``                          exch_clk  500 ps
+Read request   ``rd<r>_req_valid``,                 exch_clk  400 ps  450 ps
+               ``rd<r>_req_bank``,
+               ``rd<r>_req_row`` in,
+               ``rd<r>_req_ready`` out
+Read response  ``rd<r>_rsp_valid``,                 exch_clk  400 ps  450 ps
+               ``rd<r>_rsp_data`` out,
+               ``rd<r>_rsp_ready`` in
+AHB-Lite       ``ahb_*``                            fab_clk   900 ps  900 ps
+Shift mode     every port                           both      2.0 ns  2.0 ns
+=============  ===================================  ========  ======  ======
+
+The output figures are output delays, the time that the outside needs after
+the pin.
+
+6.2 Tile
+--------
+
+The budgets of the tile are derived from those of the top and are counted
+from the same mean clock arrival. They are given in the following table.
+
+============  ================================  =============================
+Group         Ports                             Budget
+============  ================================  =============================
+Bus inputs    ``bus_data``, ``bus_check``,      arrive 600 ps after the clock
+              ``bus_valid``
+Other inputs  every other input                 arrive 300 ps after the clock
+Outputs       every output                      valid 400 ps after the clock
+Shift mode    every port                        2.0 ns in and out
+============  ================================  =============================
+
+The figures are derived as follows:
+
+- Bus inputs. They take the top's 550 ps plus at most 50 ps of top-level
+  wire from the die edge to the tile's outer edge.
+- Other inputs. Each comes from a top register next to the tile. Its
+  clock-to-output is about 60 ps at SS, and the rest covers the wire. The
+  top drives the clock pin of the tile early by its insertion delay, so the
+  registers of both levels meet at one mean.
+- Outputs. An output valid at 400 ps leaves the top 600 ps, less setup and
+  uncertainty, to reach the landing register in the channel under the tile.
+  In the constraints of the tile this is an output delay of 600 ps.
+- Shift mode. At a 10 ns period the top-level scan wiring is short against
+  the budget, so the top's figures are kept.
+
+7. Floorplan
+============
+
+7.1 Tile
+--------
+
+The tile is a 2:1 rectangle of about 95 x 48 um. Its placeable core is the
+core less the sensor corner, 4,416 um², and at the starting utilization of
+58% it holds 2,560 um² of cells, about 0.116 um² for each of the 22,000
+estimated cells (derived). The outline is set again from the cell area of
+the first synthesis.
+
+A 12 x 12 um sensor corner at the outer left corner of the tile is kept for the
+analog team's thermal and droop sensor. It has a placement blockage and a
+routing blockage on M1 to M4, and the rails are cut there.
+
+The tile pins are placed as in the following table.
+
+===========  ================================================================
+Edge         Pins
+===========  ================================================================
+Outer long   ``bus_data``, ``bus_check`` and ``bus_valid`` on M5, in bit
+             order, clear of the sensor corner
+Inner long   ``keep_*``, ``exch_clk``, ``clk_en``, ``exch_rst_n``,
+             ``phase_*``, ``cfg_*``, ``tile_live``, ``tile_busy`` and the
+             scan ports
+Power        M6 stripes over the whole tile
+===========  ================================================================
+
+The 145 bus pins share the 83 um of the outer edge that the sensor corner
+leaves, about 0.57 um each (derived).
+
+7.2 Spine
+---------
+
+The top is a spine with four tiles above it and four mirrored below it. The
+spine is a row of banks between two crossbar channels. The banks stand
+upright in four columns, one under each tile column. Each column holds two
+banks facing each other (MY and R0) with their pins toward a logic column
+between them, and column *j* holds banks 2\ *j* and 2\ *j*\ +1. Columns 0
+and 1 hold region 0 and columns 2 and 3 region 1. The read ports sit at the
+ends of the spine, region 0 at the left and region 1 at the right.
+
+The upper channel carries the T0 buffers and word lanes of tiles 0 to 3, and
+the lower channel those of tiles 4 to 7. The channel width is derived from
+the track count as follows:
+
+- Each channel carries 4 x 141 = 564 lane wires plus the count,
+  configuration, target and status buses, about 700 wires in all.
+- M2 at half its tracks, M4 and M6 give about 49 horizontal tracks per um,
+  of which about 43 are usable after the power straps.
+- 700 wires at under 70% of 43 tracks per um need about 23 um.
+
+The channels are 25 um wide, which puts about 65% of their tracks to use
+(derived).
+
+7.3 Die
+-------
+
+The tiles are 6 um apart, against the specification's limit of 12 um. The
+die is about 402 x 232 um (derived). The width is 4 x 95 + 3 x 6 = 398 um
+plus the edges, and the height is 2 x 48 + 84 + 2 x 25 = 230 um plus the
+edges. The outline joins the limits as a goal at RTL freeze.
+
+7.4 Bumps
+---------
+
+The block is covered by a bump array at 50 um pitch, with VDD and VSS
+alternating, so the nearest bumps of the same rail are about 71 um apart on
+the diagonal (derived). The die holds about 37 bump sites (derived).
+
+8. Power
+========
+
+8.1 Clock gating and bank enables
+---------------------------------
+
+Clock gating sits at the block root, at each tile root and at each stage, as
+given in section 3.3. A tile with no live entry, an empty pipeline and no
+pending configuration access has its root gate closed. A bank is enabled
+only in a cycle in which it is written or read. For IR analysis each bank is
+taken at 4 mW, as if enabled in every cycle.
+
+8.2 Workloads
+-------------
+
+Power is measured on the three workloads of the following table, with the
+activity of the named bench run.
+
+=============  ====================================================  ==========
+Workload       Definition                                            Bench run
+=============  ====================================================  ==========
+Full load      all eight buses kept every cycle, every bank          workload
+               written every cycle
+Partial load   two buses kept, without multicast                     partial
+Idle           compute phase with no reads                           idle
+=============  ====================================================  ==========
+
+8.3 Power grid and IR drop
+--------------------------
+
+The tile's grid runs from M1 to M6, and its power pins are M6 stripes. The
+top adds M7 straps over the whole die, which land on the tile stripes and on
+the spine grid, and an M8 and M9 mesh fed from the bumps. The IR analysis
+feeds each bump at the M9 straps under its landing pad, not at one point.
+
+The static drops of the two levels add, and the limit holds at 1.25 times
+full-load power, so the two levels share 3% / 1.25 = 2.4% at full load
+(derived). The top's mesh carries the whole block's current over thin M8 and
+M9, while each tile's grid carries only its own, so the top takes the larger
+share. The split is given in the following table.
+
+=============  ================================
+Level          Static IR limit at full load
+=============  ================================
+``xrf_top``    1.9%
+``xrf_tile``   0.5%
+=============  ================================
+
+9. Test
+=======
+
+The block has full scan. Scan replaces every flop except the reset
+synchronizers. Every other flop has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. Each tile has four chains of balanced
+length. The top's chains never mix clock domains and never cross a partition
+boundary, and the tile chains are brought out to top ports. The chains are
+numbered as in *Dingo-XRF interface and programming*, section 2.5.
+
+``scan_en`` drives the test enable of every clock gate, and ``test_mode``
+bypasses the reset synchronizers. The project's own scripts simulate a scan
+shift through every chain and check, in a four-state simulation, that no
+control output is unknown after reset.
+
+10. Size estimate
+=================
+
+The estimate in the following table sets the first floorplan.
+
+=====  ==========================================================  ======
+Level  Unit                                                        Cells
+=====  ==========================================================  ======
+Tile   match program and entry state (32 x 84 flops, compare and   11,000
+       advance)
+Tile   ECC, queue, configuration readback and status               6,500
+Tile   clock tree, repair and hold buffers                         4,500
+Tile   total                                                       22,000
+Top    landing, crossbar and bank registers                        10,000
+Top    read ports, counter, AHB-Lite slave, crossing and status    4,500
+Top    clock tree, channel repeaters, repair and hold buffers      6,000
+Top    total                                                       20,500
+=====  ==========================================================  ======
+
+The specification estimates 22,000 cells per tile and 17,000 at the top. The
+top is expected at about 20,500, mostly because of the repeaters on the
+channel wires. The specification's figure stays the reference, and the
+measured count is reported against it. With eight tiles the block comes to
+about 196,500 placed cells against the specification's 193,000, and 42,500
+unique cells against 39,000 (derived).
+
+The match entries move the size most. ``ENTRIES`` is planned at 32 and is
+chosen within 24 to 40 from the cell count of the first synthesis. The count
+and the choice are recorded in the run records.
+
+11. Sign-off targets
+====================
+
+The block and the tile sign off to the targets of the following table.
+
+======================  ==========================================  ======
+Target                  Limit                                       Level
+======================  ==========================================  ======
+Setup                   SS, 0.63 V, 100 C, 5% OCV                   both
+Hold                    SS and FF, 5% OCV                           both
+Clock uncertainty       30 ps setup, 8 ps hold                      both
+Typical-only views      derated by 10%                              top
+SLVT cells              at most 32% of cells, LVT free              both
+Starting utilization    58%                                         tile
+Channels between tiles  at most 12 um                               top
+Static IR drop          at most 3% per rail at 1.25 times           summed
+                        full-load power
+Idle power              at most 15% of full-load standard-cell      top
+                        power
+Partial-load power      at most 40% of full-load standard-cell      top
+                        power
+Landing rate            eight bank writes per cycle, sustained      top
+Landing latency         at most 12 cycles, bus pins to last bank    top
+                        write
+======================  ==========================================  ======
+
+Timing is closed with scan flops and clock gates in place, in both modes.
+The IR limit of each level is given in section 8.3. The idle and
+partial-load ratios hold on the final netlist. The landing rate and latency
+are measured by the bench runs workload and latency.
