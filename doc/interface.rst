@@ -303,8 +303,10 @@ as a sequence of single transfers.
 
 Every OKAY transfer has wait states. Its access is carried to ``exch_clk`` by
 a four-phase handshake, and ``ahb_hreadyout`` stays low until the result is
-back. A read returns its data with ``ahb_hreadyout`` high. A typical access
-takes 6 to 10 ``fab_clk`` cycles.
+back. A read returns its data with ``ahb_hreadyout`` high. An access to a top
+register takes about 6 wait states and an access to a tile register about 9.
+The first access after a fabric reset waits about 40 ``fab_clk`` cycles
+(section 5.2).
 
 A transfer ends with the two-cycle ERROR response and has no effect in each
 of the following cases:
@@ -366,6 +368,15 @@ Address            Name         Acc   Contents
                                       clears
 =================  ===========  ====  ===========================================
 
+``PHASE[31:16]`` reads the count of the running phase as the top's counter
+holds it, a few cycles ahead of the bus. It holds its last value after the
+phase ends (65535 after saturation) and reads 0 after an exchange reset.
+
+An event and a clear of the same register in one cycle leave the event's
+effect. A collision in the cycle of a write-one-to-clear of its bit leaves the
+bit set, and a word landing in the cycle in which ``LANDED`` is cleared leaves
+the counter at 1. The tile flags and counters behave in the same way.
+
 All registers but the program entries clear at an exchange reset. The entry
 fields clear only in their region masks, so every entry is disabled after
 reset.
@@ -385,7 +396,8 @@ edge after the rise of ``exch_rst_n``. The banks keep their contents. While
 the logic is in reset:
 
 - ``rd<r>_req_ready`` and ``rd<r>_rsp_valid`` are low and requests are not
-  taken. Reads outstanding at the reset are lost.
+  taken. Both fall as soon as ``exch_rst_n`` falls, ahead of the rest of the
+  logic. Reads outstanding at the reset are lost.
 - ``xs_sync`` and the buses are ignored. A phase in progress ends, and words
   in flight may or may not be written.
 - Every exchange-side register listed in section 4.2 clears, and so do the
@@ -404,7 +416,7 @@ exchange side out of reset, which takes up to 4 more ``fab_clk`` cycles.
 The fabric reset passes through a two-flop synchronizer and two more clocked
 flops. The fabric logic enters reset at the third ``fab_clk`` edge after the
 fall of ``fab_rst_n`` and leaves it at the fourth edge after its rise. While
-it is in reset ``ahb_hreadyout`` is low, so a transfer that the master starts
+it is in reset, and from the fall of ``fab_rst_n`` on, ``ahb_hreadyout`` is low, so a transfer that the master starts
 waits in its address phase. The fabric must return ``ahb_hreadyout`` to the
 slave on ``ahb_hready``. No transfer is taken while the slave is in reset.
 

@@ -39,3 +39,16 @@ name = "xrf_tile"
 lef  = "build/xrf_tile/views/xrf_tile.lef"
 gds  = "build/xrf_tile/6_final.gds"
 lib  = { slow = "build/xrf_tile/views/xrf_tile_SS.lib", typical = "build/xrf_tile/views/xrf_tile_TT.lib", fast = "build/xrf_tile/views/xrf_tile_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The scan ports stand in the RTL with their outputs tied low. The flow swaps
+# in scan flops before placement and stitches the chains, and functional mode
+# holds the shift enable and test mode low.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

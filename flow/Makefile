@@ -1,0 +1,220 @@
+# ============================================================================
+# Makefile -- implementation flow of one level, stage by stage
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# ----------------------------------------------------------------------------
+# Level and folders
+# ----------------------------------------------------------------------------
+
+LEVEL       ?= xrf_tile
+BUILD       ?= build
+NUM_THREADS ?= 4
+
+ROOT        := $(abspath $(CURDIR)/..)
+FLOW        := $(ROOT)/flow
+SCRIPTS     := $(FLOW)/scripts
+LEVEL_MK    := $(FLOW)/$(LEVEL).mk
+LEVEL_DIR   := $(SCRIPTS)/$(LEVEL)
+BUILD_DIR   := $(abspath $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD)))
+OUT         := $(BUILD_DIR)/$(LEVEL)
+
+ifeq ($(wildcard $(LEVEL_MK)),)
+$(error no settings for level '$(LEVEL)': $(LEVEL_MK) is missing)
+endif
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SITE          := asap7sc7p5t
+RC_TCL        := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL    := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+vt_tag        = $(patsubst %VT,%,$(1))
+cell_lef      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(1))_1x_220121a.lef
+vt_libs       = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+corner_libs   = $(foreach vt,$(2),$(call vt_libs,$(vt),$(1)))
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+
+include $(LEVEL_MK)
+
+DESIGN_JSON   ?= $(ROOT)/designs/$(LEVEL).json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+VERILOG_FILES := $(addprefix $(ROOT)/,$(shell jq -r '.files[]' $(DESIGN_JSON)))
+VERILOG_INCLUDE_DIRS := $(addprefix $(ROOT)/,$(shell jq -r '(.inc // [])[]' $(DESIGN_JSON)))
+endif
+
+# Defaults that a level may override
+DESIGN            ?= $(LEVEL)
+SYNTH_VT_LIST     ?= LVT RVT
+VT_LIST           ?= LVT RVT SLVT
+CLOCK_PERIOD      ?= 1000
+SYNTH_HIERARCHY   ?= 1
+SYNTH_BLACKBOXES  ?=
+DONT_USE          ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*
+SYNTH_DONT_USE    ?= $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7*
+ABC_SCRIPT        ?= $(FLOW_HOME)/scripts/abc_speed.script
+MACRO_LEFS        ?=
+MACRO_LIBS_SS     ?=
+MACRO_LIBS_TT     ?=
+MACRO_LIBS_FF     ?=
+SCAN_EXCLUDE      ?=
+PLACE_DENSITY     ?= 0.65
+SLVT_LIMIT        ?= 32
+WNS_LIMIT         ?= -50
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M6
+VIEW_SOURCE       ?= place
+
+SC_LEFS       := $(foreach vt,$(VT_LIST),$(call cell_lef,$(vt)))
+SYNTH_LIBS    := $(call corner_libs,SS,$(SYNTH_VT_LIST))
+LIBS_SS       := $(call corner_libs,SS,$(VT_LIST)) $(MACRO_LIBS_SS)
+LIBS_TT       := $(call corner_libs,TT,$(VT_LIST)) $(MACRO_LIBS_TT)
+LIBS_FF       := $(call corner_libs,FF,$(VT_LIST)) $(MACRO_LIBS_FF)
+DFF_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(SYNTH_VT_LIST))_SS_nldm_220123.lib
+VT_TAG        := $(call vt_tag,$(word 1,$(VT_LIST)))
+
+# Settings that each stage reads, the level's own added
+SYNTH_KEY_VARS     = DESIGN VERILOG_FILES VERILOG_INCLUDE_DIRS SYNTH_LIBS MACRO_LIBS_SS DFF_LIB VT_TAG \
+                     CLOCK_PERIOD SYNTH_HIERARCHY SYNTH_BLACKBOXES SYNTH_DONT_USE ABC_SCRIPT $(SYNTH_VARS)
+FLOORPLAN_KEY_VARS = DESIGN SC_LEFS MACRO_LEFS LIBS_SS DONT_USE VT_TAG SCAN_EXCLUDE \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOORPLAN_VARS)
+PLACE_KEY_VARS     = LIBS_SS DONT_USE PLACE_DENSITY SLVT_LIMIT WNS_LIMIT \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(PLACE_VARS)
+VIEW_KEY_VARS      = DESIGN LIBS_SS LIBS_TT LIBS_FF DONT_USE VIEW_SOURCE $(VIEW_VARS)
+
+export LEVEL OUT ROOT SCRIPTS LEVEL_DIR NUM_THREADS
+export PLATFORM_DIR TECH_LEF SITE RC_TCL TRACKS_TCL
+export LIBS_TT LIBS_FF SDC_FUNC SDC_VIEWS
+export $(sort $(SYNTH_KEY_VARS) $(FLOORPLAN_KEY_VARS) $(PLACE_KEY_VARS) $(VIEW_KEY_VARS))
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A stage depends on its key file alone. The key holds the content hashes of
+# the stage's inputs and the values of its settings, and is rewritten only
+# when one of them changes, so a rebuilt but identical input redoes nothing.
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach v,$(2),printf '%s=%s\n' '$(v)' '$($(v))';) } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): $(notdir $@) changed"; fi
+endef
+
+# Each tool run keeps its log, its run time and its peak memory.
+define run_stage
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@echo "$(LEVEL): $(1)"
+	@/usr/bin/time -f '$(1) %e s %M kB' -o $(OUT)/logs/$(1).time $(2) >$(OUT)/logs/$(1).log 2>&1 \
+	  || { tail -n 40 $(OUT)/logs/$(1).log; echo "$(LEVEL): $(1) failed, see $(OUT)/logs/$(1).log"; exit 1; }
+	@cat $(OUT)/logs/$(1).time
+endef
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+YOSYS    = env TMPDIR=/tmp yosys -q -c
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(VERILOG_FILES) $(SCRIPTS)/synth.tcl
+
+$(OUT)/synth.key: FORCE
+	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_KEY_VARS))
+
+$(OUT)/synth.v: $(OUT)/synth.key
+	$(call run_stage,synth,$(YOSYS) $(SCRIPTS)/synth.tcl)
+
+# ----------------------------------------------------------------------------
+# Floorplan: scan flops, outline, taps, pins, power grid
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) \
+                   $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl floorplan.tcl scan_swap.tcl) \
+                   $(wildcard $(LEVEL_DIR)/*.tcl)
+
+$(OUT)/floorplan.key: FORCE | $(OUT)/synth.v
+	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_KEY_VARS))
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.key
+	$(call run_stage,floorplan,$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, repair, detailed placement
+# ----------------------------------------------------------------------------
+
+PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) \
+               $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl place.tcl)
+
+$(OUT)/place.key: FORCE | $(OUT)/floorplan.odb
+	$(call write_key,$(PLACE_INPUTS),$(PLACE_KEY_VARS))
+
+$(OUT)/place.odb: $(OUT)/place.key
+	$(call run_stage,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Views for the level above: abstract LEF and one Liberty per corner
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS = SS TT FF
+VIEWS        = $(OUT)/views/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(c).lib)
+VIEW_INPUTS  = $(OUT)/$(VIEW_SOURCE).odb $(SDC_VIEWS) $(addprefix $(SCRIPTS)/,load.tcl views.tcl)
+
+$(OUT)/views.key: FORCE | $(OUT)/$(VIEW_SOURCE).odb
+	$(call write_key,$(VIEW_INPUTS),$(VIEW_KEY_VARS))
+
+# Each corner is written in a session of its own, because with several
+# corners loaded every view would get the slow clock-to-output.
+$(OUT)/views/$(DESIGN)_%.lib: $(OUT)/views.key
+	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DB=$(OUT)/$(VIEW_SOURCE).odb $(OPENROAD) $(SCRIPTS)/views.tcl)
+
+$(OUT)/views/$(DESIGN).lef: $(OUT)/views/$(DESIGN)_SS.lib
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+CHECK_DB ?= $(OUT)/place.odb
+CHECK_SDC ?= $(SDC_FUNC)
+
+# Runs the flow's fatal checks again on a checkpoint and a constraint file.
+.PHONY: check
+check: $(CHECK_DB)
+	$(call run_stage,check,env CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECK_SDC) $(OPENROAD) $(SCRIPTS)/check.tcl)
+
+$(OUT)/%.png: $(OUT)/%.odb $(SCRIPTS)/image.tcl
+	$(call run_stage,image_$*,env IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) $(SCRIPTS)/image.tcl)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth floorplan place views abstract image clean
+synth:     $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+place:     $(OUT)/place.odb
+views:     $(VIEWS)
+abstract:  views
+image:     $(OUT)/floorplan.png $(OUT)/place.png
+
+clean:
+	rm -rf $(OUT)

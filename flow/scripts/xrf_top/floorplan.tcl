@@ -1,0 +1,203 @@
+# ============================================================================
+# floorplan.tcl -- block top outline, tiles, banks, channels and taps
+# ============================================================================
+
+set block [ord::get_db_block]
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-6) * $grid}
+}
+
+proc dbu {microns} {
+  ord::microns_to_dbu $microns
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Cuts every row that overlaps the box, keeping the parts left and right of it
+proc remove_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $y1] || [$box yMax] <= [dbu $y0] ||
+        [$box xMin] >= [dbu $x1] || [$box xMax] <= [dbu $x0]} {
+      continue
+    }
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set step   [$row getSpacing]
+    set left   [expr {([dbu $x0] - [$box xMin]) / $step}]
+    set right  [expr {([$box xMax] - [dbu $x1]) / $step}]
+    odb::dbRow_destroy $row
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_l $site [$box xMin] [$box yMin] $orient HORIZONTAL $left $step
+    }
+    if {$right > 0} {
+      set x [expr {[$box xMax] - $right * $step}]
+      odb::dbRow_create $block ${name}_r $site $x [$box yMin] $orient HORIZONTAL $right $step
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set tiles {}
+for {set i 0} {$i < 8} {incr i} {
+  set tile [$block findInst u_tile$i]
+  if {$tile eq "NULL"} {
+    utl::error FLW 60 "tile instance u_tile$i is missing"
+  }
+  lappend tiles $tile
+}
+set tile_master [[lindex $tiles 0] getMaster]
+set tile_width  [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+
+# Banks are taken in the order of their index, whatever the hierarchy above.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+      utl::error FLW 61 "no bank index in [$inst getName]"
+    }
+    lappend banks [list $index $inst]
+  }
+}
+if {[llength $banks] != 8} {
+  utl::error FLW 62 "found [llength $banks] banks, expected 8"
+}
+set banks [lmap pair [lsort -integer -index 0 $banks] {lindex $pair 1}]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# Macros go on a grid of whole sites and M5 tracks across (0.432 um) and of
+# whole rows and M4 tracks upright (2.16 um), so that bank pins sit on the
+# top's M4 tracks and tile pins on its M5 tracks.
+set grid_x 0.432
+set grid_y 2.16
+
+set edge_x    2.16
+set edge_y    1.08
+set tile_gap  6.0
+
+# Horizontal tracks per um of channel height. M2 has 7 tracks a 0.27 um row,
+# one under the rail, and half the rest are left to the cells. M4 has a
+# 0.048 um pitch. M6 has a 0.064 um pitch and loses 2 x 0.352 um of every
+# 5.4 um to the supply straps.
+set channel_tracks [expr {0.5 * 6 / 0.27 + 1 / 0.048 + (1 - 0.704 / 5.4) / 0.064}]
+
+# A channel carries the word lanes of four tiles (4 x 141) and the count,
+# configuration, target and status buses, about 700 wires, on at most 60% of
+# its tracks.
+set channel_wires 700
+set channel_height [snap_up [expr {$channel_wires / ($channel_tracks * 0.60)}] $grid_y]
+
+# Upright tracks per um of logic column width: M3 at 0.036 um, half left to
+# the cells, M5 at 0.048 um less 2 x 0.168 um of straps every 5.4 um, and M7
+# at 0.064 um less 2 x 0.608 um of straps every 10.8 um.
+set column_tracks [expr {0.5 / 0.036 + (1 - 0.336 / 5.4) / 0.048 + (1 - 1.216 / 10.8) / 0.064}]
+
+# Each logic column feeds two banks of 138 write inputs from both channels,
+# on at most half its tracks, since the write registers and selects sit there.
+set column_wires [expr {2 * 138 * 2}]
+set column_width [snap_up [expr {$column_wires / ($column_tracks * 0.5)}] $grid_x]
+
+utl::info FLW 63 [format "channel %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
+  $channel_height $channel_tracks $channel_wires \
+  [expr {100.0 * $channel_wires / ($channel_tracks * $channel_height)}]]
+utl::info FLW 64 [format "logic column %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
+  $column_width $column_tracks $column_wires \
+  [expr {100.0 * $column_wires / ($column_tracks * $column_width)}]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set tile_x {}
+set x [snap_up $edge_x $grid_x]
+for {set column 0} {$column < 4} {incr column} {
+  lappend tile_x $x
+  set x [snap_up [expr {$x + $tile_width + $tile_gap}] $grid_x]
+}
+set die_width [snap_up [expr {[lindex $tile_x 3] + $tile_width + $edge_x}] $grid_x]
+
+# The spine holds the lower channel, the bank row and the upper channel, and
+# stays 0.5 um clear of the tiles' inner edges.
+set spine_bottom [snap_up [expr {$edge_y + $tile_height + 0.5}] $grid_y]
+set bank_y       [expr {$spine_bottom + $channel_height}]
+set spine_top    [expr {$bank_y + [snap_up $bank_height $grid_y] + $channel_height}]
+set upper_tile_y [snap_up [expr {$spine_top + 0.5}] 0.048]
+set die_height   [snap_up [expr {$upper_tile_y + $tile_height + $edge_y}] 0.27]
+
+# The core is the whole die, so that the tiles lie inside it, but rows are
+# kept in the spine alone.
+initialize_floorplan -site $::env(SITE) \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+remove_rows 0 0 $die_width $spine_bottom
+remove_rows 0 $spine_top $die_width $die_height
+
+utl::info FLW 65 [format "die %.3f x %.3f um, spine %.3f to %.3f um" \
+  $die_width $die_height $spine_bottom $spine_top]
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# Tiles 0 to 3 face the top edge and tiles 4 to 7 are mirrored to face the
+# bottom edge, each with its bus pins outward.
+for {set column 0} {$column < 4} {incr column} {
+  set x [lindex $tile_x $column]
+  place_fixed [lindex $tiles $column] $x $upper_tile_y R0
+  place_fixed [lindex $tiles [expr {$column + 4}]] $x $edge_y MX
+}
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# Column j sits under tile column j and holds banks 2j (mirrored) and 2j+1,
+# with their pin edges facing the logic column between them.
+set groups {}
+for {set column 0} {$column < 4} {incr column} {
+  set center  [expr {[lindex $tile_x $column] + $tile_width / 2}]
+  set left_x  [snap_up [expr {$center - $column_width / 2 - $bank_width}] 0.054]
+  set right_x [snap_up [expr {$left_x + $bank_width + $column_width}] 0.054]
+  place_fixed [lindex $banks [expr {2 * $column}]] $left_x $bank_y MY
+  place_fixed [lindex $banks [expr {2 * $column + 1}]] $right_x $bank_y R0
+  lappend groups [list $left_x [expr {$right_x + $bank_width}]]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Between bank columns no bank pin is near, so the bank row takes logic only
+# in the logic columns and at the spine ends, where the read ports sit.
+set bank_top [expr {$bank_y + $bank_height}]
+for {set column 0} {$column < 3} {incr column} {
+  set x0 [lindex $groups $column 1]
+  set x1 [lindex $groups [expr {$column + 1}] 0]
+  remove_rows $x0 $bank_y $x1 $bank_top
+}
+
+# Rows stop 1.08 um from a bank's sides, so that no cell crowds its pin edge.
+set tap TAPCELL_ASAP7_75t_$::env(VT_TAG)
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $tap -endcap_master $tap \
+  -halo_width_x 1.08 -halo_width_y 0.5

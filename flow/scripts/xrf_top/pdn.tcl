@@ -1,0 +1,136 @@
+# ============================================================================
+# pdn.tcl -- block top power grid and bump sources
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+
+# The array covers the block at a 50 um pitch, centred on the die, with VDD
+# and VSS alternating in both directions. Each landing pad is 16 um across.
+set bump_pitch 50.0
+set pad_size   16.0
+
+set die [$block getDieArea]
+set die_width  [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
+set rows    [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
+set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M1 to M6 follow the platform's own grid in the spine. M7 to M9 run over the
+# whole die, M7 onto the tiles' M6 stripes and the spine's M6, and each rail
+# of M8 and M9 has one 1.6 um strap every 10 um. Offsets are strap centres.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# Under every pad column a VDD strap lies 2.5 um left of the bump centre and a
+# VSS strap 2.5 um right of it, so each pad covers straps of its own rail.
+set m9_offset [expr {fmod($bump_x0 - 2.5, 10.0)}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Default V6 and V8 arrays break the deck's cut spacing, so their pitch is set.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# The tiles bring their own grid up to M6 stripes, which the M7 straps meet.
+# Their halos reach the die edge and the middle of the gaps between tiles,
+# so that the spine's M1 to M6 stay out of the margins around them. A halo is
+# given in the tile's own frame, inner edge second, outer edge last.
+define_pdn_grid -name tiles -macro -cells xrf_tile -voltage_domains CORE \
+  -halo {3.1 0.5 3.1 1.1}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# The banks' M4 rails meet the spine's M5 straps.
+define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+# Sign-off feeds each bump at the M9 straps of its rail under its pad, three
+# points along each strap. The points go out as power sources.
+proc strap_centres {net layer} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  lsort -real -unique $centres
+}
+
+set straps(VDD) [strap_centres VDD M9]
+set straps(VSS) [strap_centres VSS M9]
+
+set sources(VDD) {}
+set sources(VSS) {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$bump_x0 + $column * $bump_pitch}]
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    set found 0
+    foreach strap $straps($net) {
+      if {abs($strap - $x) < $pad_size / 2} {
+        foreach dy {-6 0 6} {
+          lappend sources($net) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        }
+        incr found
+      }
+    }
+    if {!$found} {
+      error "pdn: no $net strap under the bump at $x $y"
+    }
+  }
+}
+
+set file [open $::env(OUT)/bumps.toml w]
+puts $file "# M9 feed points under the bump pads, written by pdn.tcl"
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+  puts $file "sources.$net = \[\n  [join $sources($net) ",\n  "]\n\]"
+}
+close $file
+
+puts "pdn: $columns x $rows bumps at $bump_pitch um, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS feed points"

@@ -1,0 +1,99 @@
+# ============================================================================
+# pins.tcl -- block top pins: buses at their tiles, the rest at the spine
+# ============================================================================
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set die_width  [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+# The spine is where the rows are.
+set spine_bottom $die_height
+set spine_top    0
+foreach row [$block getRows] {
+  set spine_bottom [expr {min($spine_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
+  set spine_top    [expr {max($spine_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
+}
+
+# Port bits in ascending bit order
+proc bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  lsort -dictionary $names
+}
+
+proc scan_bits {chains} {
+  set names {}
+  foreach chain $chains {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+
+# Spreads the pins evenly from the top down along the left or right edge, on
+# M4. Pin size: M4's width, and a length that meets its minimum area.
+proc place_side {pins edge y_low y_high} {
+  set x     [expr {$edge eq "left" ? 0 : $::die_width}]
+  set pitch [expr {($y_high - $y_low) / [llength $pins]}]
+  set y     [expr {$y_high - $pitch / 2}]
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer M4 -location [list $x $y] \
+      -pin_size {0.192 0.024} -force_to_die_boundary
+    set y [expr {$y - $pitch}]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Exchange buses
+# ----------------------------------------------------------------------------
+
+# Each bus pin sits on the die edge straight outside its tile pin, on M5, so
+# that the wire between them is one short M5 segment.
+for {set i 0} {$i < 8} {incr i} {
+  set tile [$block findInst u_tile$i]
+  set y [expr {$i < 4 ? $die_height : 0}]
+  foreach iterm [$tile getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regsub {^bus_} $name "xb${i}_" port]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name $port -layer M5 -location [list $x $y] \
+      -pin_size {0.024 0.192} -force_to_die_boundary
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Exchange clock
+# ----------------------------------------------------------------------------
+
+# The clock enters at the middle of the spine, down the channel between
+# tiles 1 and 2.
+set left_box  [[$block findInst u_tile1] getBBox]
+set right_box [[$block findInst u_tile2] getBBox]
+set clock_x [ord::dbu_to_microns [expr {([$left_box xMax] + [$right_box xMin]) / 2}]]
+place_pin -pin_name exch_clk -layer M5 -location [list $clock_x $die_height] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+
+# ----------------------------------------------------------------------------
+# Spine ends
+# ----------------------------------------------------------------------------
+
+# Read port 0 and the fabric side leave on the left, read port 1 and the
+# exchange controls on the right, each read port at the height of the banks.
+# The chains of tiles 0, 1, 4 and 5 and the fabric chain leave on the left,
+# the others on the right.
+set left_pins [concat \
+  [bits ahb_*] fab_clk fab_rst_n \
+  [bits rd0_*] \
+  [scan_bits {0 1 2 3 4 5 6 7 16 17 18 19 20 21 22 23 39}]]
+set right_pins [concat \
+  xs_sync exch_rst_n scan_en test_mode \
+  [bits rd1_*] \
+  [scan_bits {8 9 10 11 12 13 14 15 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38}]]
+
+place_side $left_pins  left  [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]
+place_side $right_pins right [expr {$spine_bottom + 1}] [expr {$spine_top - 1}]

@@ -1,0 +1,54 @@
+# ============================================================================
+# xrf_tile.mk -- implementation settings of the filter tile
+# ============================================================================
+
+DESIGN         = xrf_tile
+VERILOG_FILES  = $(ROOT)/rtl/xrf_pkg.sv $(ROOT)/rtl/xrf_clock_gate.sv \
+                 $(sort $(wildcard $(ROOT)/rtl/xrf_tile*.sv))
+SDC_FUNC       = $(ROOT)/constraints/xrf_tile.func.sdc
+SDC_SHIFT      = $(ROOT)/constraints/xrf_tile.shift.sdc
+SDC_VIEWS      = $(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# LVT first: it gives the flops and the clock tree
+SYNTH_VT_LIST  = LVT RVT
+VT_LIST        = LVT RVT SLVT
+CLOCK_PERIOD   = 1000
+SYNTH_HIERARCHY = 1
+
+# DFFHQx4 has no scan twin, and scan and clock-gate cells come only from the
+# RTL and the scan swap.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*_ASAP7* DFFASRHQN*_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_UTILIZATION = 58
+DIE_ASPECT     = 2.0
+CORE_MARGIN    = 1.08
+SENSOR_SIZE    = 12
+TAP_DISTANCE   = 25
+PIN_LAYER      = M5
+SCAN_EXCLUDE   =
+
+FLOORPLAN_VARS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SENSOR_SIZE TAP_DISTANCE PIN_LAYER
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_DENSITY  = 0.66
+SLVT_LIMIT     = 32
+WNS_LIMIT      = -50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6

@@ -1,0 +1,68 @@
+# ============================================================================
+# xrf_top.mk -- implementation settings of the block top
+# ============================================================================
+
+DESIGN         = xrf_top
+# The tile is read from its Liberty view as a black box, so its RTL stays out.
+VERILOG_FILES  = $(ROOT)/rtl/xrf_pkg.sv \
+                 $(filter-out $(ROOT)/rtl/xrf_pkg.sv $(ROOT)/rtl/xrf_tile%,$(sort $(wildcard $(ROOT)/rtl/xrf_*.sv)))
+SDC_FUNC       = $(ROOT)/constraints/xrf_top.func.sdc
+SDC_SHIFT      = $(ROOT)/constraints/xrf_top.shift.sdc
+SDC_VIEWS      = $(SDC_FUNC)
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The tile is the placed partition's abstract and timing views. The banks
+# have one typical Liberty view, which serves every corner.
+TILE_VIEWS     = $(BUILD_DIR)/xrf_tile/views
+BANK_LEF       = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+BANK_LIB       = $(LIB_DIR)/fakeram_256x128.lib
+
+MACRO_LEFS     = $(BANK_LEF) $(TILE_VIEWS)/xrf_tile.lef
+MACRO_LIBS_SS  = $(BANK_LIB) $(TILE_VIEWS)/xrf_tile_SS.lib
+MACRO_LIBS_TT  = $(BANK_LIB) $(TILE_VIEWS)/xrf_tile_TT.lib
+MACRO_LIBS_FF  = $(BANK_LIB) $(TILE_VIEWS)/xrf_tile_FF.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# LVT first: it gives the flops and the clock tree
+SYNTH_VT_LIST  = LVT RVT
+VT_LIST        = LVT RVT SLVT
+CLOCK_PERIOD   = 1000
+SYNTH_HIERARCHY = 1
+
+# DFFHQx4 has no scan twin. The reset synchronizers need the one flop with an
+# asynchronous reset, DFFASRHQNx1, so it stays allowed here.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+TAP_DISTANCE   = 25
+
+# The asynchronous reset flops of the synchronizers stay out of the chains.
+SCAN_EXCLUDE   = u_exch_reset_sync.release_q* u_fab_reset_sync.release_q*
+
+FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_DENSITY  = 0.60
+SLVT_LIMIT     = 32
+WNS_LIMIT      = -50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals up to M7, supplies up to M9
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
