@@ -30,7 +30,7 @@ Constant                      Value    Meaning
 ``LANDING_LATENCY``           8        cycles from the bus pins to the bank write
 ``READ_LATENCY``              4        cycles from an accepted read to its response
 ``READ_SLOTS``                6        reads outstanding per read port
-``ENTRIES``                   32       match entries per tile
+``ENTRIES``                   31       match entries per tile
 ``RESET_HOLD``                8        internal exchange reset hold, cycles
 ``COUNT_MAX``                 65535    last count of a phase
 ============================  =======  ===========================================

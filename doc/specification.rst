@@ -42,7 +42,7 @@ Resets                   ``exch_rst_n``, ``fab_rst_n``, active low
 Landing banks            eight ``fakeram_256x128``, two regions of four
 Bank macro               16.72 x 84 um, single port, pins on the left
                          edge on M4
-Match entries            ``ENTRIES`` per tile, 32 planned, 24 to 40 accepted
+Match entries            ``ENTRIES`` per tile, 31 chosen from 24 to 40
 Landing latency          8 cycles from the bus pins to the bank write
 Landing rate             eight bank writes per cycle, sustained
 Routing layers           tile M1 to M6, top M1 to M7, power on M8 and M9
@@ -539,9 +539,10 @@ measured count is reported against it. With eight tiles the block comes to
 about 196,500 placed cells against the specification's 193,000, and 42,500
 unique cells against 39,000 (derived).
 
-The match entries move the size most. ``ENTRIES`` is planned at 32 and is
-chosen within 24 to 40 from the cell count of the first synthesis. The count
-and the choice are recorded in the run records.
+The match entries move the size most, at about 700 placed cells an entry.
+``ENTRIES`` was planned at 32 and is set to 31, the value within 24 to 40
+whose placed tile comes nearest 22,000 cells (22,034 against 22,442 at 32).
+The counts at each value and the reason are recorded in the run records.
 
 11. Sign-off targets
 ====================

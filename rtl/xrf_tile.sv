@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xrf_tile #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = xrf_pkg::ENTRIES
 ) (
   input  logic         exch_clk,
   input  logic         exch_rst_n,

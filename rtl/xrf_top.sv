@@ -69,9 +69,7 @@ module xrf_top (
   output logic [39:0]  scan_out
 );
 
-  // Must equal the tiles' ENTRIES, because the program-write check decodes
-  // the entry words here.
-  localparam int ENTRIES    = 32;
+  localparam int ENTRIES    = xrf_pkg::ENTRIES;
   localparam int READ_SLOTS = 6;
   localparam int RESET_HOLD = 8;
 

@@ -483,7 +483,7 @@ def run_program():
     program[(2, 7)] = entry(110, 4, 5, 120, 3, 2)
     program[(2, 12)] = entry(200, 3, 101, 130, 0, 2)
     program[(2, 20)] = entry(300, 5, 18, 7, 1, 2)
-    program[(2, 31)] = entry(130, 2, 1, 140, 2, 1)
+    program[(2, xm.ENTRIES - 1)] = entry(130, 2, 1, 140, 2, 1)
     program[(3, 2)] = entry(150, 3, 1, 10, 0, 2)
     program[(3, 9)] = entry(151, 3, 1, 50, 1, 2)
     program[(4, 0)] = entry(60, 6, 1, 70, 2, 2)
