@@ -317,8 +317,11 @@ of the following cases:
   reset interrupts (section 5).
 
 A program write in the first cycle after a phase ends is accepted. The
-decision is taken on the exchange side in the cycle of the access, in which a
-phase that a sync starts in that same cycle already counts as active.
+decision is taken on the exchange side in the cycle of the access from the
+phase-active bit, which a sync sets from the following cycle. A program write
+decided in the cycle of a sync is therefore accepted, and it reaches the tile
+before the reload, so it is part of the program of the phase that the sync
+starts.
 
 4.2 Register map
 ----------------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xrf_config #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = xrf_pkg::ENTRIES
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,7 +15,6 @@ module xrf_config #(
   output logic [31:0]      done_data,
   output logic             done_error,
   input  logic             phase_active,
-  input  logic             sync_now,
   input  logic [15:0]      count,
   input  logic [7:0]       collision,
   input  logic [7:0][15:0] landed,
@@ -56,8 +55,10 @@ module xrf_config #(
   assign tile        = address[9:7];
   assign entry_write = !top_access && write && address[6:0] < 7'(2 * ENTRIES);
 
-  // A sync in the cycle of the decision already counts as an active phase.
-  assign blocked = entry_write && (phase_active || sync_now);
+  // Only the registered phase bit is read here, so that xs_sync feeds no
+  // logic beyond its input register. A write decided in the sync's own cycle
+  // reaches the tile before the reload and is part of the new program.
+  assign blocked = entry_write && phase_active;
 
   // ----------------------------------------------------------------------------
   // Top registers

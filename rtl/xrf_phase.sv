@@ -9,7 +9,6 @@ module xrf_phase (
   input  logic        scan_en,
   input  logic        sync_in,
   input  logic        idle,
-  output logic        sync_now,
   output logic        phase_active,
   output logic        start,
   output logic [15:0] count,
@@ -32,6 +31,7 @@ module xrf_phase (
 
   localparam logic [15:0] COUNT_LAST = 16'(xrf_pkg::COUNT_MAX);
 
+  logic            sync_now;
   logic [LEAD-1:0] lead_q;
   logic            run_last;
   logic            run_fall;

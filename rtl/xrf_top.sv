@@ -85,7 +85,6 @@ module xrf_top (
   logic                  root_clk;
 
   // Phase
-  logic                  sync_now;
   logic                  phase_active;
   logic                  phase_start_central;
   logic [15:0]           count_central;
@@ -231,7 +230,6 @@ module xrf_top (
     .scan_en      (scan_en),
     .sync_in      (xs_sync),
     .idle         (idle),
-    .sync_now     (sync_now),
     .phase_active (phase_active),
     .start        (phase_start_central),
     .count        (count_central),
@@ -734,7 +732,6 @@ module xrf_top (
     .done_data       (access_rdata),
     .done_error      (access_error),
     .phase_active    (phase_active),
-    .sync_now        (sync_now),
     .count           (count_central),
     .collision       (collision),
     .landed          (landed),
