@@ -438,17 +438,7 @@ module xrf_top_tb;
       return int'(value[191:160]);
     endfunction
 
-    static task automatic load_case(input string name);
-      string path;
-      int    index;
-      case_name = name;
-      path = $sformatf("tests/cases/%s.hex", name);
-      for (int i = 0; i < MAX_RECORDS; i++)
-        records[i] = {8'hFF, 248'h0};
-      $readmemh(path, records);
-      if (records[0][255:248] == 8'hFF)
-        fail($sformatf("case file %s is missing or empty", path));
-
+    static task automatic clear_case();
       prog_list.delete();
       for (int bus = 0; bus < 8; bus++)
         stream_list[bus].delete();
@@ -468,6 +458,19 @@ module xrf_top_tb;
           img_count[bank][row] = 0;
         end
       variant_ok = 'hF;
+    endtask
+
+    static task automatic load_case(input string name);
+      string path;
+      int    index;
+      case_name = name;
+      path = $sformatf("tests/cases/%s.hex", name);
+      for (int i = 0; i < MAX_RECORDS; i++)
+        records[i] = {8'hFF, 248'h0};
+      $readmemh(path, records);
+      if (records[0][255:248] == 8'hFF)
+        fail($sformatf("case file %s is missing or empty", path));
+      clear_case();
 
       index = 0;
       while (index < MAX_RECORDS && records[index][255:248] != 8'hFF) begin
@@ -1369,6 +1372,9 @@ module xrf_top_tb;
       run_case("program_fill");
       run_case("program_entries");
       run_case("program_inflight");
+      run_case("program_groups");
+      run_case("program_pairs");
+      run_case("program_all");
     endtask
 
     static task automatic test_collision();
@@ -1379,10 +1385,109 @@ module xrf_top_tb;
       start_case();
       finish_case();
       note($sformatf("overflow outcomes that fit (buffer of 5 to 8 words): %b", variant_ok));
+      run_case("collision_queues");
+      note($sformatf("queue outcomes that fit (buffer of 5 to 8 words): %b", variant_ok));
     endtask
 
     static task automatic test_ecc();
       run_case("ecc_errors");
+      busy_sweep();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // LIVE and BUSY around the last hit of a tile
+    // ------------------------------------------------------------------------
+    static function automatic logic [47:0] entry_value(input int start, input int count,
+                                                       input int spacing, input int row,
+                                                       input int bank);
+      return {2'(1 << (bank / 4)), 2'(bank % 4), 8'(row), 8'(spacing - 1), 12'(count), 16'(start)};
+    endfunction
+
+    // Every bus carries uncorrectable words and entry 0 of each tile keeps
+    // one of them per phase. A FLAGS read that starts after the entries were
+    // loaded and finds LIVE and BUSY low must already show that word's
+    // UNCORRECTABLE flag. The sync moves one cycle at a time against the read
+    // until the read sees LIVE low, so that some read falls just after the hit.
+    static task automatic busy_sweep();
+      localparam int HIT_COUNT = 40;
+      int          first_step;
+      int          sync_cycle;
+      int          id;
+      int          pending_seen;
+      int          after;
+      logic [31:0] data;
+      logic [47:0] value;
+
+      for (int tile = 0; tile < 8; tile++) begin
+        value = entry_value(HIT_COUNT, 1, 1, 200, tile);
+        ahb_write(entry_addr(tile, 0, 0), value[31:0]);
+        ahb_write(entry_addr(tile, 0, 1), {16'h0, value[47:32]});
+      end
+
+      clear_case();
+      case_name = "busy_sweep";
+      for (int bus = 0; bus < 8; bus++) begin
+        stream_t item;
+        item.start = 0;
+        item.length = 1 << 30;
+        item.mode = 1;
+        item.err = 3;
+        item.seed = 32'hC00 + 32'(bus);
+        stream_list[bus].push_back(item);
+      end
+      case_length = 1 << 30;
+      @(negedge exch_clk);
+      case_base = cycle + 2;
+      case_live = 1'b1;
+
+      first_step = 24;
+      for (int tile = 0; tile < 8; tile++) begin
+        pending_seen = 0;
+        after = -1;
+        for (int step = tile == 0 ? 0 : first_step; step < 120 && after < 4; step++) begin
+          ahb_write(tile_reg(tile, 'h1E0), 32'hF);
+          @(negedge fab_clk);
+          exch_wait(1 + step % 2);
+          sync_cycle = cycle + 1;
+          sync_list.delete();
+          sync_list.push_back(sync_cycle - case_base);
+          exch_wait_until(sync_cycle + 12 + step / 2);
+          id = ahb_issue(1'b0, tile_reg(tile, 'h1E0), 32'h0);
+          ahb_wait(id);
+          ahb_check_resp(id, "FLAGS read in the BUSY sweep", RESP_OKAY);
+          data = ahb_rdata[id];
+          if (ahb_start[id] <= sync_cycle + SYNC_LEAD + 2)
+            fail("BUSY sweep: FLAGS read started before the entries were loaded");
+          else if (data[8] !== 1'b1) begin
+            if (after < 0) begin
+              after = 0;
+              if (tile == 0)
+                first_step = step > 6 ? step - 6 : 0;
+              else if (step == first_step)
+                fail($sformatf("BUSY sweep: tile %0d already past its hit in the first step", tile));
+            end else
+              after++;
+            if (data[3] !== 1'b1) begin
+              pending_seen++;
+              if (data[9] !== 1'b1)
+                fail($sformatf("tile %0d FLAGS %h: LIVE and BUSY low before its kept word set UNCORRECTABLE",
+                               tile, data));
+            end
+          end
+          exch_wait_until(sync_cycle + SYNC_LEAD + HIT_COUNT + 32);
+        end
+        if (after < 0 || pending_seen == 0)
+          fail($sformatf("BUSY sweep: no FLAGS read of tile %0d fell between its hit and its flag", tile));
+        else
+          note($sformatf("BUSY sweep: tile %0d read %0d times with its flag pending", tile, pending_seen));
+      end
+
+      case_live = 1'b0;
+      sync_list.delete();
+      exch_wait(80);
+      ahb_expect(ADDR_PHASE, 32'h1, 32'h0, "PHASE after the BUSY sweep");
+      for (int tile = 0; tile < 8; tile++)
+        ahb_write(entry_addr(tile, 0, 1), 32'h0);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1990,6 +2095,83 @@ module xrf_top_tb;
       exch_wait(20);
       ahb_expect(entry_addr(0, 4, 0), 32'hFFFF_FFFF, 32'h0404_0404, "entry written during reset");
       ahb_expect(ADDR_PHASE, 32'hFFFF_FFFF, 32'h0, "PHASE after an exchange reset");
+
+      entry_sweep();
+    endtask
+
+    // Every entry word of every tile takes its own value and reads it back.
+    // An exchange reset then clears every region mask and keeps the fields.
+    static function automatic logic [31:0] sweep_word(input int tile, input int index, input int high);
+      logic [31:0] value;
+      value = mix32(32'(16'hE000 + 64 * tile + 2 * index + high));
+      if (high)
+        value = {value[31:16], 2'(1 + (tile + index) % 3), value[13:0]};
+      return value;
+    endfunction
+
+    static task automatic entry_sweep();
+      int ids [$];
+
+      ahb_pipelined = 1'b1;
+      for (int tile = 0; tile < 8; tile++)
+        for (int index = 0; index < ENTRIES; index++)
+          for (int high = 0; high < 2; high++)
+            ids.push_back(ahb_issue(1'b1, entry_addr(tile, index, high), sweep_word(tile, index, high)));
+      foreach (ids[k])
+        ahb_wait(ids[k], 40000);
+      foreach (ids[k])
+        if (ahb_error[ids[k]])
+          fail($sformatf("entry sweep: write %0d refused", k));
+
+      ids.delete();
+      for (int tile = 0; tile < 8; tile++)
+        for (int index = 0; index < ENTRIES; index++)
+          for (int high = 0; high < 2; high++)
+            ids.push_back(ahb_issue(1'b0, entry_addr(tile, index, high), 32'h0));
+      foreach (ids[k])
+        ahb_wait(ids[k], 40000);
+      foreach (ids[k]) begin
+        int          tile;
+        int          index;
+        int          high;
+        logic [31:0] expected;
+        logic [31:0] mask;
+        tile = k / (2 * ENTRIES);
+        index = (k / 2) % ENTRIES;
+        high = k % 2;
+        expected = sweep_word(tile, index, high);
+        mask = high ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+        if (ahb_error[ids[k]])
+          fail($sformatf("entry sweep: read of tile %0d entry %0d word %0d refused", tile, index, high));
+        else if ((ahb_rdata[ids[k]] & mask) !== (expected & mask))
+          fail($sformatf("entry sweep: tile %0d entry %0d word %0d reads %h, expected %h", tile, index,
+                         high, ahb_rdata[ids[k]], expected & mask));
+      end
+
+      ahb_pipelined = 1'b0;
+      exch_reset(cycle + 2, 10);
+      exch_wait(20);
+      ahb_pipelined = 1'b1;
+      ids.delete();
+      for (int tile = 0; tile < 8; tile++)
+        for (int index = 0; index < ENTRIES; index++)
+          ids.push_back(ahb_issue(1'b0, entry_addr(tile, index, 1), 32'h0));
+      foreach (ids[k])
+        ahb_wait(ids[k], 40000);
+      ahb_pipelined = 1'b0;
+      foreach (ids[k]) begin
+        int          tile;
+        int          index;
+        logic [31:0] expected;
+        tile = k / ENTRIES;
+        index = k % ENTRIES;
+        expected = sweep_word(tile, index, 1) & 32'h0000_3FFF;
+        if (ahb_error[ids[k]])
+          fail($sformatf("entry sweep: read of tile %0d entry %0d after reset refused", tile, index));
+        else if ((ahb_rdata[ids[k]] & 32'h0000_FFFF) !== expected)
+          fail($sformatf("entry sweep: tile %0d entry %0d ENTRY_HI reads %h after an exchange reset, expected %h",
+                         tile, index, ahb_rdata[ids[k]], expected));
+      end
     endtask
 
   endclass

@@ -468,6 +468,21 @@ def run_latency():
     return run
 
 
+def crossing_lines(size, width, base):
+    """(start, spacing, count) of entries whose hits cross once for every pair.
+
+    Count base + x + width * y stands for the point (x, y). Entry a hits the
+    points x = a * (y - a), so entries a and b meet only at (a * b, a + b)
+    and no three meet.
+    """
+    lines = []
+    for local in range(size):
+        rows = range(1, size) if local == 0 else range(local, local + size)
+        points = [base + local * (y - local) + width * y for y in rows]
+        lines.append((points[0], points[1] - points[0], len(points)))
+    return lines
+
+
 def run_program():
     run = Run("program")
     fill(run, 0x200)
@@ -510,6 +525,58 @@ def run_program():
             case.traffic.set_valid(tile, cycle, 0)
     case.syncs = [0, 10]
     case.expect_collision = False
+
+    # Entries 0, 9, 18 and 27 lie in different groups of eight. Every two of
+    # them hit together exactly once, and the lower one lands the word.
+    case = run.case("groups", xm.SYNC_LEAD + 128)
+    case.note = "Entries of different groups hit together, two at a time."
+    for group, (start, spacing, count) in enumerate(crossing_lines(4, 16, 8)):
+        for tile in range(xm.TILES):
+            bank, region = unicast((tile + group) % xm.BANKS)
+            case.program[(tile, 9 * group)] = entry(start, count, spacing, 40 * group, bank, region)
+    for tile in range(xm.TILES):
+        case.traffic.stream(tile, xm.SYNC_LEAD, 120, seed=0x240 + tile)
+    case.syncs = [0]
+    case.expect_collision = False
+
+    # Every two entries of a group hit together exactly once, at a count that
+    # no lower entry hits. Tile 0 lands entry a of a group in bank a, so that
+    # a merged landing of two entries would name another bank.
+    case = run.case("pairs", xm.SYNC_LEAD + 4 * 1024 + 16)
+    case.note = "Every pair of entries within a group hits together once."
+    row = 0
+    for group in range(4):
+        first = 8 * group
+        size = min(8, xm.ENTRIES - first)
+        for local, (start, spacing, count) in enumerate(crossing_lines(size, 64, 16 + 1024 * group)):
+            for tile in range(xm.TILES):
+                bank, region = unicast((tile + local) % xm.BANKS)
+                case.program[(tile, first + local)] = entry(start, count, spacing, row, bank, region)
+            row += count
+    assert row <= xm.ROWS
+    for tile in range(xm.TILES):
+        case.traffic.stream(tile, xm.SYNC_LEAD, 4 * 1024 + 8, seed=0x250 + tile)
+    case.syncs = [0]
+    case.expect_collision = False
+
+    # Entry e of every tile hits at counts c0, c1 and c2 = ~c1 (16 bits), so
+    # the counts that it loads after a hit have every bit both 0 and 1. The
+    # tiles share the schedule and land in different banks.
+    span = 0x8080
+    case = run.case("all", xm.SYNC_LEAD + span + 8)
+    case.note = "Every entry of every tile, three hits across count 0x8000."
+    for index in range(xm.ENTRIES):
+        low = 128 + 4 * index
+        second = 0x7F00 + low
+        spacing = 511 - 2 * low
+        row = (254 + 8 * index) % xm.ROWS
+        for tile in range(xm.TILES):
+            bank, region = unicast((tile + index) % xm.BANKS)
+            case.program[(tile, index)] = entry(second - spacing, 3, spacing, row, bank, region)
+    for tile in range(xm.TILES):
+        case.traffic.stream(tile, xm.SYNC_LEAD, span, seed=0x230 + tile)
+    case.syncs = [0]
+    case.expect_collision = False
     return run
 
 
@@ -546,6 +613,18 @@ def run_collision():
     case.program[(1, 2)] = entry(20, 1, 1, 130, 1, 1)
     for tile in range(xm.TILES):
         case.traffic.stream(tile, xm.SYNC_LEAD, 82, seed=0x420 + tile)
+    case.syncs = [0]
+    case.expect_collision = True
+
+    case = run.case("queues", xm.SYNC_LEAD + 290)
+    case.note = "Tiles 1 to 7 held behind tile 0 at bank 0, twice, so every queue stores and wraps."
+    case.program[(0, 0)] = entry(0, 70, 1, 0, 0, 1)
+    case.program[(0, 1)] = entry(150, 70, 1, 150, 0, 1)
+    for tile in range(1, xm.TILES):
+        case.program[(tile, 0)] = entry(10, 6, 1, 70 + 6 * (tile - 1), 0, 1)
+        case.program[(tile, 1)] = entry(160, 5, 1, 112 + 5 * (tile - 1), 0, 1)
+    for tile in range(xm.TILES):
+        case.traffic.stream(tile, xm.SYNC_LEAD, 230, seed=0x430 + tile)
     case.syncs = [0]
     case.expect_collision = True
     return run
