@@ -283,6 +283,160 @@ proc check_scan {block} {
   }
   result scan/flops [expr {[llength $plain] == 0 && $scan > 0}] \
     "$scan scan flops, $synchronizers reset synchronizer flops, [llength $plain] plain flops [lrange $plain 0 2]"
+  check_chains $block
+}
+
+# The driver of a net behind buffers, inverters and clock gates: an instance
+# pin, a port or NULL, with the number of inversions on the way
+proc trace_driver {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list $bterm $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[string match INV* $master]} {
+        incr inversions
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      return [list $driver $inversions]
+    }
+  }
+  return [list NULL $inversions]
+}
+
+proc driver_name {driver} {
+  if {$driver eq "NULL"} {
+    return "nothing"
+  } elseif {[string match *dbBTerm* $driver]} {
+    return "port [$driver getName]"
+  }
+  return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# Chains are traced back from each scan output through the flops' scan
+# inputs to the scan input of the same bit. The level's own chains must
+# hold every scan flop on a rising clock exactly once, in balanced chains
+# of one clock each. At the top, the tiles' chains go straight to their ports.
+proc check_chains {block} {
+  set plans {
+    xrf_tile {exch_clk {0 1 2 3}}
+    xrf_top  {exch_clk {32 33 34 35 36 37 38} fab_clk {39}}
+  }
+  set plan [dict get $plans $::level]
+
+  set flops [dict create]
+  set left_out {}
+  set enables {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [trace_driver [[$inst findITerm CLK] getNet]] root inversions
+    if {$inversions % 2} {
+      lappend left_out [$inst getName]
+      continue
+    }
+    dict set flops [$inst getName] [list [driver_name $root] 0]
+    set enable [lindex [trace_driver [[$inst findITerm SE] getNet]] 0]
+    if {[driver_name $enable] ne "port scan_en"} {
+      lappend enables "[$inst getName] from [driver_name $enable]"
+    }
+  }
+  result scan/chain_enable [expr {[llength $enables] == 0 && [dict size $flops] > 0}] \
+    "scan flops whose SE is not scan_en: [llength $enables] [lrange $enables 0 2]"
+
+  set broken {}
+  set clocks {}
+  set lengths [dict create]
+  dict for {clock bits} $plan {
+    foreach bit $bits {
+      set length 0
+      set seen {}
+      lassign [trace_driver [[$block findBTerm "scan_out\[$bit\]"] getNet]] driver
+      while {1} {
+        set name [driver_name $driver]
+        if {$name eq "port scan_in\[$bit\]"} {
+          dict lappend lengths $clock $length
+          break
+        }
+        set flop [expr {[string match *dbITerm* $driver] ? [[$driver getInst] getName] : ""}]
+        if {![string match */QN $name] || ![dict exists $flops $flop] || [dict exists $seen $flop]} {
+          lappend broken "chain $bit reaches $name"
+          break
+        }
+        dict set seen $flop 1
+        lassign [dict get $flops $flop] root count
+        dict set flops $flop [list $root [incr count]]
+        if {$root ne "port $clock"} {
+          lappend clocks "chain $bit holds $flop on $root"
+        }
+        incr length
+        lassign [trace_driver [[[$driver getInst] findITerm SI] getNet]] driver
+      }
+    }
+  }
+  result scan/chains [expr {[llength $broken] == 0}] \
+    "[llength [concat {*}[dict values $plan]]] chains from scan_in to scan_out, broken: [llength $broken] [lrange $broken 0 1]"
+  result scan/chain_clocks [expr {[llength $clocks] == 0}] "flops on another clock than their chain's: [llength $clocks] [lrange $clocks 0 1]"
+
+  set spread {}
+  set balanced [expr {[dict size $lengths] == [dict size $plan]}]
+  dict for {clock counts} $lengths {
+    set low  [tcl::mathfunc::min {*}$counts]
+    set high [tcl::mathfunc::max {*}$counts]
+    lappend spread "$clock $low to $high"
+    if {$high - $low > 1} {
+      set balanced 0
+    }
+  }
+  result scan/chain_balance $balanced "flops per complete chain: [join $spread {, }], within one flop"
+
+  set outside {}
+  set repeated {}
+  dict for {flop entry} $flops {
+    set count [lindex $entry 1]
+    if {$count == 0} {
+      lappend outside $flop
+    } elseif {$count > 1} {
+      lappend repeated $flop
+    }
+  }
+  result scan/chain_membership [expr {[llength $outside] == 0 && [llength $repeated] == 0 && [dict size $flops] > 0}] \
+    "[dict size $flops] scan flops, in no chain: [llength $outside] [lrange $outside 0 1], in several: [llength $repeated], on a falling edge and left out: [llength $left_out]"
+
+  if {$::level eq "xrf_top"} {
+    set miswired {}
+    for {set bit 0} {$bit < 32} {incr bit} {
+      set pin "u_tile[expr {$bit / 4}]/scan_out\[[expr {$bit % 4}]\]"
+      set name [driver_name [lindex [trace_driver [[$block findBTerm "scan_out\[$bit\]"] getNet]] 0]]
+      if {$name ne $pin} {
+        lappend miswired "scan_out\[$bit\] from $name"
+      }
+      set pin "u_tile[expr {$bit / 4}]/scan_in\[[expr {$bit % 4}]\]"
+      set inst [$block findInst u_tile[expr {$bit / 4}]]
+      set name [driver_name [lindex [trace_driver [[$inst findITerm "scan_in\[[expr {$bit % 4}]\]"] getNet]] 0]]
+      if {$name ne "port scan_in\[$bit\]"} {
+        lappend miswired "$pin from $name"
+      }
+    }
+    result scan/tile_chains [expr {[llength $miswired] == 0}] "tile chains not on their own ports: [llength $miswired] [lrange $miswired 0 1]"
+  }
 }
 
 proc check_layers {block top_layer} {

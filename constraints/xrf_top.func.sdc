@@ -46,9 +46,6 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset synchronizers are in use in this mode.
 set_case_analysis 0 [get_ports test_mode]
 
-# The chain outputs carry no functional data in this mode.
-set_false_path -to [get_ports scan_out*]
-
 # ----------------------------------------------------------------------------
 # Exchange interface
 # ----------------------------------------------------------------------------
@@ -89,11 +86,40 @@ set_output_delay {*}$fabric -max 900 $ahb_outputs
 set_output_delay {*}$fabric -min 0   $ahb_outputs
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chain 39 belongs to fab_clk, the others to exch_clk. The chain ports keep a
+# nominal delay, so that every port is constrained.
+set fabric_chain   [get_ports {scan_in[39] scan_out[39]}]
+set exchange_chain {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[lsearch -exact $fabric_chain $port] < 0} {
+    lappend exchange_chain $port
+  }
+}
+set_input_delay  0 -clock exch_clk [get_ports -filter "direction == input" $exchange_chain]
+set_output_delay 0 -clock exch_clk [get_ports -filter "direction == output" $exchange_chain]
+set_input_delay  0 -clock fab_clk  [get_ports {scan_in[39]}]
+set_output_delay 0 -clock fab_clk  [get_ports {scan_out[39]}]
+
+# The chain inputs carry no functional data in this mode, and a scan flop's
+# SI setup check does not depend on scan_en.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain outputs carry no functional data in this mode.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 
 # Each reset is asserted asynchronously and enters only its two-flop
 # synchronizer, so it is bounded to one period of its clock and has no hold.
+# The delay of 0 only marks the port as constrained.
+set_input_delay 0 -clock exch_clk [get_ports exch_rst_n]
+set_input_delay 0 -clock fab_clk  [get_ports fab_rst_n]
+
+# bound of the asynchronous exchange reset
 set_max_delay 1000 -ignore_clock_latency -from [get_ports exch_rst_n]
 # no hold on the asynchronous exchange reset
 set_false_path -hold -from [get_ports exch_rst_n]

@@ -38,9 +38,12 @@ TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SITE          := asap7sc7p5t
 RC_TCL        := $(PLATFORM_DIR)/setRC.tcl
 TRACKS_TCL    := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH  := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 vt_tag        = $(patsubst %VT,%,$(1))
 cell_lef      = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(1))_1x_220121a.lef
+cell_gds      = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(1))_220121a.gds
 vt_libs       = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
                 $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
@@ -81,6 +84,18 @@ WNS_LIMIT         ?= -50
 MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M6
 VIEW_SOURCE       ?= place
+CLOCK_PORT        ?= exch_clk
+MIN_CLOCK_LAYER   ?= M4
+CLOCK_WIRE_LAYER  ?= M5
+CTS_BUFFERS       ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER   ?= BUFx12_ASAP7_75t_L
+SETUP_MARGIN      ?= 20
+HOLD_MARGIN       ?= 10
+HOLD_BUFFER_PERCENT ?= 20
+HOLD_CELLS        ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+ROUTE_ADJUSTMENTS ?=
+ROUTE_WNS_LIMIT   ?= -20
+FILL_CELLS        ?= FILLER_ASAP7_75t_$(VT_TAG) FILLERxp5_ASAP7_75t_$(VT_TAG)
 
 SC_LEFS       := $(foreach vt,$(VT_LIST),$(call cell_lef,$(vt)))
 SYNTH_LIBS    := $(call corner_libs,SS,$(SYNTH_VT_LIST))
@@ -88,6 +103,7 @@ LIBS_SS       := $(call corner_libs,SS,$(VT_LIST)) $(MACRO_LIBS_SS)
 LIBS_TT       := $(call corner_libs,TT,$(VT_LIST)) $(MACRO_LIBS_TT)
 LIBS_FF       := $(call corner_libs,FF,$(VT_LIST)) $(MACRO_LIBS_FF)
 DFF_LIB       := $(LIB_DIR)/asap7sc7p5t_SEQ_$(word 1,$(SYNTH_VT_LIST))_SS_nldm_220123.lib
+SC_GDS        := $(foreach vt,$(VT_LIST),$(call cell_gds,$(vt)))
 VT_TAG        := $(call vt_tag,$(word 1,$(VT_LIST)))
 
 # Settings that each stage reads, the level's own added
@@ -98,11 +114,19 @@ FLOORPLAN_KEY_VARS = DESIGN SC_LEFS MACRO_LEFS LIBS_SS DONT_USE VT_TAG SCAN_EXCL
 PLACE_KEY_VARS     = LIBS_SS DONT_USE PLACE_DENSITY SLVT_LIMIT WNS_LIMIT \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(PLACE_VARS)
 VIEW_KEY_VARS      = DESIGN LIBS_SS LIBS_TT LIBS_FF DONT_USE VIEW_SOURCE $(VIEW_VARS)
+CTS_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
+                     CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
+                     SLVT_LIMIT WNS_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(CTS_VARS)
+ROUTE_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     ROUTE_ADJUSTMENTS ROUTE_WNS_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
+                     RCX_RULES $(ROUTE_VARS)
+FINAL_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT FILL_CELLS RCX_RULES $(FINAL_VARS)
 
 export LEVEL OUT ROOT SCRIPTS LEVEL_DIR NUM_THREADS
 export PLATFORM_DIR TECH_LEF SITE RC_TCL TRACKS_TCL
 export LIBS_TT LIBS_FF SDC_FUNC SDC_VIEWS
 export $(sort $(SYNTH_KEY_VARS) $(FLOORPLAN_KEY_VARS) $(PLACE_KEY_VARS) $(VIEW_KEY_VARS))
+export $(sort $(CTS_KEY_VARS) $(ROUTE_KEY_VARS) $(FINAL_KEY_VARS))
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -163,13 +187,67 @@ $(OUT)/floorplan.odb: $(OUT)/floorplan.key
 # ----------------------------------------------------------------------------
 
 PLACE_INPUTS = $(OUT)/floorplan.odb $(SDC_FUNC) \
-               $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl place.tcl)
+               $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl place.tcl scan_stitch.tcl)
 
 $(OUT)/place.key: FORCE | $(OUT)/floorplan.odb
 	$(call write_key,$(PLACE_INPUTS),$(PLACE_KEY_VARS))
 
 $(OUT)/place.odb: $(OUT)/place.key
 	$(call run_stage,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree: root gate, tree, repair at the slow and fast corners
+# ----------------------------------------------------------------------------
+
+CTS_INPUTS = $(OUT)/place.odb $(SDC_FUNC) \
+             $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl cts.tcl)
+
+$(OUT)/cts.key: FORCE | $(OUT)/place.odb
+	$(call write_key,$(CTS_INPUTS),$(CTS_KEY_VARS))
+
+$(OUT)/cts.odb: $(OUT)/cts.key
+	$(call run_stage,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing: global route, repair, detailed route
+# ----------------------------------------------------------------------------
+
+ROUTE_INPUTS = $(OUT)/cts.odb $(SDC_FUNC) \
+               $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl route.tcl)
+
+$(OUT)/route.key: FORCE | $(OUT)/cts.odb
+	$(call write_key,$(ROUTE_INPUTS),$(ROUTE_KEY_VARS))
+
+$(OUT)/route.odb: $(OUT)/route.key
+	$(call run_stage,route,$(OPENROAD) $(SCRIPTS)/route.tcl)
+
+# ----------------------------------------------------------------------------
+# Final: fill, database, DEF, netlist, parasitics and GDS
+# ----------------------------------------------------------------------------
+
+FINAL_INPUTS = $(OUT)/route.odb $(SDC_FUNC) \
+               $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl final.tcl)
+
+$(OUT)/final.key: FORCE | $(OUT)/route.odb
+	$(call write_key,$(FINAL_INPUTS),$(FINAL_KEY_VARS))
+
+$(OUT)/final.odb: $(OUT)/final.key
+	$(call run_stage,final,$(OPENROAD) $(SCRIPTS)/final.tcl)
+
+$(OUT)/final.def $(OUT)/final.v $(OUT)/final.spef: $(OUT)/final.odb
+
+# KLayout reads the LEFs from the technology file, by paths relative to the
+# DEF, so the file is written next to the DEF.
+$(OUT)/klayout.lyt: $(KLAYOUT_TECH)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(OUT)
+
+# The cells stay instances of the kit's own layouts.
+$(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt
+	$(call run_stage,gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(SC_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(OUT)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py)
 
 # ----------------------------------------------------------------------------
 # Views for the level above: abstract LEF and one Liberty per corner
@@ -215,6 +293,12 @@ place:     $(OUT)/place.odb
 views:     $(VIEWS)
 abstract:  views
 image:     $(OUT)/floorplan.png $(OUT)/place.png
+
+.PHONY: cts route final gds
+cts:       $(OUT)/cts.odb
+route:     $(OUT)/route.odb
+final:     $(OUT)/final.odb $(OUT)/final.gds
+gds:       $(OUT)/final.gds
 
 clean:
 	rm -rf $(OUT)

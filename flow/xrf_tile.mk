@@ -36,7 +36,16 @@ TAP_DISTANCE   = 25
 PIN_LAYER      = M5
 SCAN_EXCLUDE   =
 
-FLOORPLAN_VARS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SENSOR_SIZE TAP_DISTANCE PIN_LAYER
+# The scan outputs carry a false path in functional mode, which check_setup
+# lists as unconstrained once the chains are stitched.
+FALSE_PATH_OUTPUTS = scan_out*
+
+FLOORPLAN_VARS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SENSOR_SIZE TAP_DISTANCE PIN_LAYER \
+                 FALSE_PATH_OUTPUTS
+PLACE_VARS     = FALSE_PATH_OUTPUTS
+CTS_VARS       = FALSE_PATH_OUTPUTS
+ROUTE_VARS     = FALSE_PATH_OUTPUTS
+FINAL_VARS     = FALSE_PATH_OUTPUTS
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -52,3 +61,11 @@ WNS_LIMIT      = -50
 
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The top is balanced to the routed tile's clock latency, so its views come
+# from the final database.
+VIEW_SOURCE    = final

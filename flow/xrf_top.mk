@@ -46,18 +46,26 @@ SYNTH_DONT_USE = $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
 
 TAP_DISTANCE   = 25
 
-# The asynchronous reset flops of the synchronizers stay out of the chains.
-SCAN_EXCLUDE   = u_exch_reset_sync.release_q* u_fab_reset_sync.release_q*
+# The scan outputs carry a false path in functional mode, which check_setup
+# lists as unconstrained.
+FALSE_PATH_OUTPUTS = scan_out*
 
-FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS
+FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_OUTPUTS
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-PLACE_DENSITY  = 0.60
+# The crossbar pulls its logic toward the middle of the upper channel, so the
+# density is kept low to spread it.
+PLACE_DENSITY  = 0.40
 SLVT_LIMIT     = 32
 WNS_LIMIT      = -50
+
+PLACE_VARS     = FALSE_PATH_OUTPUTS
+CTS_VARS       = FALSE_PATH_OUTPUTS
+ROUTE_VARS     = FALSE_PATH_OUTPUTS
+FINAL_VARS     = FALSE_PATH_OUTPUTS
 
 # ----------------------------------------------------------------------------
 # Routing

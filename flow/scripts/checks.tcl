@@ -24,6 +24,9 @@ proc read_constraints {sdc} {
 
 # check_setup prints nothing on a clean design, so any line that it prints
 # (unconstrained endpoints, unclocked registers, loops) is a failure.
+# OpenSTA also lists an output under a false path as unconstrained. The
+# level names such outputs in FALSE_PATH_OUTPUTS, and only those lines are
+# dropped.
 proc check_constraints {report} {
   utl::teeStringBegin
   check_setup -verbose
@@ -31,6 +34,25 @@ proc check_constraints {report} {
   set file [open $report w]
   puts $file $log
   close $file
+  set patterns [expr {[info exists ::env(FALSE_PATH_OUTPUTS)] ? $::env(FALSE_PATH_OUTPUTS) : ""}]
+  if {[llength $patterns]} {
+    set kept {}
+    foreach line [split $log \n] {
+      set name [string trim $line]
+      set excepted 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set excepted 1
+        }
+      }
+      if {$excepted} {
+        continue
+      } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$} $name]} {
+        lappend kept $line
+      }
+    }
+    set log [string trim [join $kept \n]]
+  }
   if {$log ne ""} {
     utl::error FLW 22 "check_setup found faults, see $report: [lindex [split $log \n] 0]"
   }

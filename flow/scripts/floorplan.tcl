@@ -32,6 +32,15 @@ foreach {cell port} [list TIELOx1_ASAP7_75t_$::env(VT_TAG) L TIEHIx1_ASAP7_75t_$
   set lib_cell [lindex [get_lib_cells $cell] 0]
   repair_tie_fanout [get_name [get_property $lib_cell library]]/$cell/$port
 }
+
+# repair_tie_fanout puts the tie of a load that is not placed yet at the
+# core's origin, which at the top lies outside every row. Those ties are left
+# to global placement instead.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
 global_connect
 
 check_ports_placed

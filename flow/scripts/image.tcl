@@ -5,6 +5,8 @@
 read_db $::env(IMAGE_DB)
 
 # The web renderer needs no display, so this runs without a GUI session.
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {max([$die dx], [$die dy]) / 2400.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 2400}]
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set resolution [expr {max([$die dx], [$die dy]) / double($pixels) / [$block getDbUnitsPerMicron]}]
 save_image -web -resolution $resolution $::env(IMAGE_FILE)

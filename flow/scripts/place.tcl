@@ -34,6 +34,11 @@ remove_buffers
 buffer_ports
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Chains are stitched on the global placement, so that repair and
+# legalization see their wires.
+source $::env(SCRIPTS)/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_timing_summary $reports/global
 

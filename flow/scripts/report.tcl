@@ -153,3 +153,54 @@ proc report_timing_summary {folder {count 3}} {
   write_report $folder/summary.txt $text
   return $wns
 }
+
+# ----------------------------------------------------------------------------
+# Timing at several corners
+# ----------------------------------------------------------------------------
+
+# Setup at the first (slow) corner, hold at every corner. Returns the setup WNS.
+proc report_corner_timing {folder corners {count 3}} {
+  file mkdir $folder
+  set slow [lindex $corners 0]
+  report_checks -path_delay max -scenes $slow -group_path_count $count \
+    -fields {slew cap fanout input_pin} -digits 1 > $folder/setup_paths.txt
+
+  set wns  [worst_slack -max -scene $slow]
+  set text [format "%-22s %8.1f ps\n%-22s %8.1f ps\n" "setup WNS $slow" [expr {min($wns, 0)}] \
+              "setup TNS $slow" [total_negative_slack -max -scene $slow]]
+  foreach corner $corners {
+    report_checks -path_delay min -scenes $corner -group_path_count $count -digits 1 \
+      > $folder/hold_paths_$corner.txt
+    set hold [worst_slack -min -scene $corner]
+    append text [format "%-22s %8.1f ps\n%-22s %8.1f ps\n" "hold WNS $corner" [expr {min($hold, 0)}] \
+                   "hold TNS $corner" [total_negative_slack -min -scene $corner]]
+    append text [format "%-22s %8.1f ps\n" "worst hold slack $corner" $hold]
+  }
+  append text [format "%-22s %8.1f ps\n\n" "worst setup slack" $wns]
+  append text "   slack  lvl     cell     wire  path\n"
+  foreach path_end [find_timing_paths -path_delay max -scenes $slow -group_path_count $count -sort_by_slack] {
+    append text "[summarize_path $path_end]\n"
+  }
+  write_report $folder/summary.txt $text
+  return $wns
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Insertion delay is the mean arrival at the registers, which the port
+# budgets count from and which the level above drives the clock pin early by.
+proc report_clock_tree {path clock} {
+  set text ""
+  foreach corner [get_scenes *] {
+    append text [format "%-22s %8.1f ps\n" "insertion delay $corner" [mean_clock_arrival $clock $corner]]
+  }
+  write_report $path $text
+  sta::redirect_file_append_begin $path
+  foreach corner [get_scenes *] {
+    puts "\nCorner $corner"
+    report_clock_latency -clocks $clock -scenes $corner -digits 1
+  }
+  sta::redirect_file_end
+}

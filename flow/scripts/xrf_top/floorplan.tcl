@@ -56,7 +56,7 @@ set tiles {}
 for {set i 0} {$i < 8} {incr i} {
   set tile [$block findInst u_tile$i]
   if {$tile eq "NULL"} {
-    utl::error FLW 60 "tile instance u_tile$i is missing"
+    utl::error FLW 200 "tile instance u_tile$i is missing"
   }
   lappend tiles $tile
 }
@@ -69,13 +69,13 @@ set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
-      utl::error FLW 61 "no bank index in [$inst getName]"
+      utl::error FLW 201 "no bank index in [$inst getName]"
     }
     lappend banks [list $index $inst]
   }
 }
 if {[llength $banks] != 8} {
-  utl::error FLW 62 "found [llength $banks] banks, expected 8"
+  utl::error FLW 202 "found [llength $banks] banks, expected 8"
 }
 set banks [lmap pair [lsort -integer -index 0 $banks] {lindex $pair 1}]
 set bank_master [[lindex $banks 0] getMaster]
@@ -86,9 +86,10 @@ set bank_height [microns [$bank_master getHeight]]
 # Sizes
 # ----------------------------------------------------------------------------
 
-# Macros go on a grid of whole sites and M5 tracks across (0.432 um) and of
+# Tiles go on a grid of whole sites and M5 tracks across (0.432 um), so that
+# their bus pins sit on the top's M5 tracks. The spine and the bank row go on
 # whole rows and M4 tracks upright (2.16 um), so that bank pins sit on the
-# top's M4 tracks and tile pins on its M5 tracks.
+# top's M4 tracks.
 set grid_x 0.432
 set grid_y 2.16
 
@@ -118,10 +119,10 @@ set column_tracks [expr {0.5 / 0.036 + (1 - 0.336 / 5.4) / 0.048 + (1 - 1.216 / 
 set column_wires [expr {2 * 138 * 2}]
 set column_width [snap_up [expr {$column_wires / ($column_tracks * 0.5)}] $grid_x]
 
-utl::info FLW 63 [format "channel %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
+utl::info FLW 203 [format "channel %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
   $channel_height $channel_tracks $channel_wires \
   [expr {100.0 * $channel_wires / ($channel_tracks * $channel_height)}]]
-utl::info FLW 64 [format "logic column %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
+utl::info FLW 204 [format "logic column %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
   $column_width $column_tracks $column_wires \
   [expr {100.0 * $column_wires / ($column_tracks * $column_width)}]]
 
@@ -153,7 +154,7 @@ initialize_floorplan -site $::env(SITE) \
 remove_rows 0 0 $die_width $spine_bottom
 remove_rows 0 $spine_top $die_width $die_height
 
-utl::info FLW 65 [format "die %.3f x %.3f um, spine %.3f to %.3f um" \
+utl::info FLW 205 [format "die %.3f x %.3f um, spine %.3f to %.3f um" \
   $die_width $die_height $spine_bottom $spine_top]
 
 # ----------------------------------------------------------------------------

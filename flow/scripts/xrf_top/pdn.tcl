@@ -81,6 +81,12 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
+# The platform gives M8 and M9 no resistance, which stops drop analysis at
+# PSM-0021. They take the extraction rules' values, which the checkpoint
+# keeps for later stages.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # ----------------------------------------------------------------------------
 # Bump sources
 # ----------------------------------------------------------------------------
@@ -120,7 +126,7 @@ for {set row 0} {$row < $rows} {incr row} {
       }
     }
     if {!$found} {
-      error "pdn: no $net strap under the bump at $x $y"
+      utl::error FLW 207 "no $net strap under the bump at $x $y"
     }
   }
 }
@@ -133,4 +139,5 @@ foreach net {VDD VSS} {
 }
 close $file
 
-puts "pdn: $columns x $rows bumps at $bump_pitch um, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS feed points"
+utl::info FLW 206 "$columns x $rows bumps at $bump_pitch um, [llength $sources(VDD)] VDD and\
+  [llength $sources(VSS)] VSS feed points in $::env(OUT)/bumps.toml"

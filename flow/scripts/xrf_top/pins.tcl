@@ -50,7 +50,9 @@ proc place_side {pins edge y_low y_high} {
 # ----------------------------------------------------------------------------
 
 # Each bus pin sits on the die edge straight outside its tile pin, on M5, so
-# that the wire between them is one short M5 segment.
+# that the wire between them is one short M5 segment. The bus nets are kept
+# from port buffering and repair, since a buffer could only go in the spine
+# and the net would then cross the tile twice.
 for {set i 0} {$i < 8} {incr i} {
   set tile [$block findInst u_tile$i]
   set y [expr {$i < 4 ? $die_height : 0}]
@@ -63,35 +65,41 @@ for {set i 0} {$i < 8} {incr i} {
     set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     place_pin -pin_name $port -layer M5 -location [list $x $y] \
       -pin_size {0.024 0.192} -force_to_die_boundary
+    [$iterm getNet] setDoNotTouch 1
   }
 }
 
 # ----------------------------------------------------------------------------
-# Exchange clock
+# Exchange clock and reset
 # ----------------------------------------------------------------------------
 
 # The clock enters at the middle of the spine, down the channel between
-# tiles 1 and 2.
+# tiles 1 and 2. The exchange reset enters beside it, so that its
+# synchronizer sits at the middle, as far from one read port as from the
+# other, since each read port's ready and valid follow it.
 set left_box  [[$block findInst u_tile1] getBBox]
 set right_box [[$block findInst u_tile2] getBBox]
 set clock_x [ord::dbu_to_microns [expr {([$left_box xMax] + [$right_box xMin]) / 2}]]
 place_pin -pin_name exch_clk -layer M5 -location [list $clock_x $die_height] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+place_pin -pin_name exch_rst_n -layer M5 -location [list [expr {$clock_x + 1.0}] $die_height] \
   -pin_size {0.024 0.192} -force_to_die_boundary
 
 # ----------------------------------------------------------------------------
 # Spine ends
 # ----------------------------------------------------------------------------
 
-# Read port 0 and the fabric side leave on the left, read port 1 and the
-# exchange controls on the right, each read port at the height of the banks.
-# The chains of tiles 0, 1, 4 and 5 and the fabric chain leave on the left,
-# the others on the right.
+# Read port 0 and the fabric side leave on the left, read port 1 and the test
+# controls on the right, each read port at the height of the banks. The sync
+# input sits at the top of the left side, next to the configuration logic
+# that decides program writes in the sync cycle. The chains of tiles 0, 1, 4
+# and 5 and the fabric chain leave on the left, the others on the right.
 set left_pins [concat \
-  [bits ahb_*] fab_clk fab_rst_n \
+  xs_sync [bits ahb_*] fab_clk fab_rst_n \
   [bits rd0_*] \
   [scan_bits {0 1 2 3 4 5 6 7 16 17 18 19 20 21 22 23 39}]]
 set right_pins [concat \
-  xs_sync exch_rst_n scan_en test_mode \
+  scan_en test_mode \
   [bits rd1_*] \
   [scan_bits {8 9 10 11 12 13 14 15 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38}]]
 
