@@ -38,14 +38,14 @@ SCAN_EXCLUDE   =
 
 # The scan outputs carry a false path in functional mode, which check_setup
 # lists as unconstrained once the chains are stitched.
-FALSE_PATH_OUTPUTS = scan_out*
+FALSE_PATH_ENDPOINTS = scan_out*
 
 FLOORPLAN_VARS = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN SENSOR_SIZE TAP_DISTANCE PIN_LAYER \
-                 FALSE_PATH_OUTPUTS
-PLACE_VARS     = FALSE_PATH_OUTPUTS
-CTS_VARS       = FALSE_PATH_OUTPUTS
-ROUTE_VARS     = FALSE_PATH_OUTPUTS
-FINAL_VARS     = FALSE_PATH_OUTPUTS
+                 FALSE_PATH_ENDPOINTS
+PLACE_VARS     = FALSE_PATH_ENDPOINTS
+CTS_VARS       = FALSE_PATH_ENDPOINTS
+ROUTE_VARS     = FALSE_PATH_ENDPOINTS
+FINAL_VARS     = FALSE_PATH_ENDPOINTS
 
 # ----------------------------------------------------------------------------
 # Placement

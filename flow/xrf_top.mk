@@ -46,11 +46,11 @@ SYNTH_DONT_USE = $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
 
 TAP_DISTANCE   = 25
 
-# The scan outputs carry a false path in functional mode, which check_setup
-# lists as unconstrained.
-FALSE_PATH_OUTPUTS = scan_out*
+# The scan outputs and the tiles' scan inputs carry a false path in
+# functional mode, which check_setup lists as unconstrained.
+FALSE_PATH_ENDPOINTS = scan_out* u_tile*/scan_in*
 
-FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_OUTPUTS
+FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -62,10 +62,10 @@ PLACE_DENSITY  = 0.40
 SLVT_LIMIT     = 32
 WNS_LIMIT      = -50
 
-PLACE_VARS     = FALSE_PATH_OUTPUTS
-CTS_VARS       = FALSE_PATH_OUTPUTS
-ROUTE_VARS     = FALSE_PATH_OUTPUTS
-FINAL_VARS     = FALSE_PATH_OUTPUTS
+PLACE_VARS     = FALSE_PATH_ENDPOINTS
+CTS_VARS       = FALSE_PATH_ENDPOINTS
+ROUTE_VARS     = FALSE_PATH_ENDPOINTS
+FINAL_VARS     = FALSE_PATH_ENDPOINTS
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -24,9 +24,9 @@ proc read_constraints {sdc} {
 
 # check_setup prints nothing on a clean design, so any line that it prints
 # (unconstrained endpoints, unclocked registers, loops) is a failure.
-# OpenSTA also lists an output under a false path as unconstrained. The
-# level names such outputs in FALSE_PATH_OUTPUTS, and only those lines are
-# dropped.
+# OpenSTA also lists an endpoint under a false path as unconstrained. The
+# level names such endpoints in FALSE_PATH_ENDPOINTS, and only those lines
+# are dropped.
 proc check_constraints {report} {
   utl::teeStringBegin
   check_setup -verbose
@@ -34,7 +34,7 @@ proc check_constraints {report} {
   set file [open $report w]
   puts $file $log
   close $file
-  set patterns [expr {[info exists ::env(FALSE_PATH_OUTPUTS)] ? $::env(FALSE_PATH_OUTPUTS) : ""}]
+  set patterns [expr {[info exists ::env(FALSE_PATH_ENDPOINTS)] ? $::env(FALSE_PATH_ENDPOINTS) : ""}]
   if {[llength $patterns]} {
     set kept {}
     foreach line [split $log \n] {

@@ -139,11 +139,13 @@ for {set column 0} {$column < 4} {incr column} {
 set die_width [snap_up [expr {[lindex $tile_x 3] + $tile_width + $edge_x}] $grid_x]
 
 # The spine holds the lower channel, the bank row and the upper channel, and
-# stays 0.5 um clear of the tiles' inner edges.
+# stays 0.5 um clear of the tiles' inner edges. The upper tiles keep 1 um, so
+# that their grid halo of 0.5 um leaves the straps at the spine's last rail
+# long enough for its vias.
 set spine_bottom [snap_up [expr {$edge_y + $tile_height + 0.5}] $grid_y]
 set bank_y       [expr {$spine_bottom + $channel_height}]
 set spine_top    [expr {$bank_y + [snap_up $bank_height $grid_y] + $channel_height}]
-set upper_tile_y [snap_up [expr {$spine_top + 0.5}] 0.048]
+set upper_tile_y [snap_up [expr {$spine_top + 1.0}] 0.048]
 set die_height   [snap_up [expr {$upper_tile_y + $tile_height + $edge_y}] 0.27]
 
 # The core is the whole die, so that the tiles lie inside it, but rows are
