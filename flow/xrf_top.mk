@@ -46,9 +46,10 @@ SYNTH_DONT_USE = $(DONT_USE) SDF*_ASAP7* ICG*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
 
 TAP_DISTANCE   = 25
 
-# The scan outputs and the tiles' scan inputs carry a false path in
+# The scan outputs, the tiles' scan inputs and the scan inputs of the first
+# flop of each top chain carry a false path from or to the scan ports in
 # functional mode, which check_setup lists as unconstrained.
-FALSE_PATH_ENDPOINTS = scan_out* u_tile*/scan_in*
+FALSE_PATH_ENDPOINTS = scan_out* u_tile*/scan_in* */SI
 
 FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS
 
