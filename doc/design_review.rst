@@ -154,10 +154,19 @@ The faults are listed in the following table. Bench runs are named by their
      - ``ahb_hreadyout`` is held low until the internal fabric reset ends.
      - ``fab_reset``
 
-2. Open items
-=============
+2. Results
+==========
 
-No run has been made yet, so the cover named above is planned and none of
-it has been seen to pass. The summed IR script has not been run, and the
-structural check of the reset flops in the flat netlist has not been
-written.
+The bench runs named above pass on the RTL, in the sign-off tool's bench
+check at both levels (commit a786c1d and later). The ``latency`` run gives 8
+cycles for every tile and bank pair, and the ``workload`` run 8 bank writes
+per cycle with no collision flag. The cell counts of fault 9 are in run
+records R01 to R04. The first global route of the top, for fault 5, is in run
+record R04.
+
+Three items of the cover are not run yet. The power-grid runs and the summed
+IR script of fault 10 wait for the routed levels. The four-state reset
+simulation and the gate-level runs of faults 2 and 12 are not written, and
+neither is the structural check of fault 12, which is to show in the flat
+netlist that only the two settling flops behind each reset synchronizer
+drive synchronous resets and gate enables.

@@ -1,0 +1,35 @@
+.. ===========================================================================
+.. README.rst -- table of runs
+.. ===========================================================================
+
+==============
+Dingo-XRF runs
+==============
+
+Each run that decided something has a record in this folder, failed ones
+too. The table gives the stage that each run reached and its main figures.
+Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup and 8 ps
+hold uncertainty; before the clock tree the clocks are ideal. A dash means
+that the run did not reach the stage that gives the figure.
+
+======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
+Run     Level     Commit    Stage reached  WNS (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Cells, area
+======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
+R01     tile      3e06275   place (x3)     0         0           --          --        --     21,308 to 22,442
+R02     tile      6dc6fc4   place          0         0           +11.0       --        --     22,034, 3,336 um2
+R03     top       (none)    place          -126.4    -1,846.5    --          --        --     43,086
+R04     top       5beca2d   place          0         0           +19.7       OVERFLOW  --     42,090, 5,904 um2
+R04     tile      27b5a22   cts            0         0           +20.8 SS,   --        --     24,784, 3,699 um2
+                                                                 +8.9 FF
+R05     both      a786c1d   mutants        --        --          --          --        --     --
+======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
+
+The records:
+
+- R01 Tile size and ``ENTRIES`` (``r01_tile_sizing.rst``)
+- R02 Tile placement, 31 entries (``r02_tile_place.rst``)
+- R03 First top placement (``r03_top_place_first.rst``)
+- R04 Tile clock tree and top placement (``r04_top_place.rst``)
+- R05 Mutant checks (``r05_mutants.rst``)
+
+Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
