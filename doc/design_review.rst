@@ -162,7 +162,10 @@ check at both levels (commit a786c1d and later). The ``latency`` run gives 8
 cycles for every tile and bank pair, and the ``workload`` run 8 bank writes
 per cycle with no collision flag. The cell counts of fault 9 are in run
 records R01 to R04. The first global route of the top, for fault 5, is in run
-record R04.
+record R04: 25 gcells of overflow, and the upper channel at 41% of its
+tracks on average but 78% at its worst point, above the 70% of the fix,
+because the placer gathers the upper tiles' landing logic in the middle of
+the channel. That part of fault 5 is still open.
 
 Three items of the cover are not run yet. The power-grid runs and the summed
 IR script of fault 10 wait for the routed levels. The four-state reset

@@ -196,6 +196,28 @@ $(OUT)/place.odb: $(OUT)/place.key
 	$(call run_stage,place,$(OPENROAD) $(SCRIPTS)/place.tcl)
 
 # ----------------------------------------------------------------------------
+# Congestion: global route of the placement, channel usage and map
+# ----------------------------------------------------------------------------
+
+CONGESTION = $(OUT)/reports/congestion
+
+CONGESTION_INPUTS = $(OUT)/place.odb $(SDC_FUNC) \
+                    $(addprefix $(SCRIPTS)/,load.tcl checks.tcl congestion.tcl)
+
+$(CONGESTION)/channels.txt: $(CONGESTION_INPUTS)
+	$(call run_stage,congestion,$(OPENROAD) $(SCRIPTS)/congestion.tcl)
+
+# The map is drawn by KLayout's Python module, so PYTHON_EXE must name a
+# Python that has it.
+PYTHON_EXE ?= python3
+
+$(OUT)/congestion.png: $(CONGESTION)/channels.txt $(SCRIPTS)/congestion_map.py
+	$(call run_stage,congestion_map,$(PYTHON_EXE) $(SCRIPTS)/congestion_map.py $(CONGESTION) $@)
+
+.PHONY: congestion
+congestion: $(OUT)/congestion.png
+
+# ----------------------------------------------------------------------------
 # Clock tree: root gate, tree, repair at the slow and fast corners
 # ----------------------------------------------------------------------------
 

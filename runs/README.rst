@@ -18,7 +18,7 @@ Run     Level     Commit    Stage reached  WNS (ps)  TNS (ps)    Hold (ps)   Ove
 R01     tile      3e06275   place (x3)     0         0           --          --        --     21,308 to 22,442
 R02     tile      6dc6fc4   place          0         0           +11.0       --        --     22,034, 3,336 um2
 R03     top       (none)    place          -126.4    -1,846.5    --          --        --     43,086
-R04     top       5beca2d   place          0         0           +19.7       OVERFLOW  --     42,090, 5,904 um2
+R04     top       5beca2d   place          0         0           +19.7       25        --     42,090, 5,904 um2
 R04     tile      27b5a22   cts            0         0           +20.8 SS,   --        --     24,784, 3,699 um2
                                                                  +8.9 FF
 R05     both      a786c1d   mutants        --        --          --          --        --     --

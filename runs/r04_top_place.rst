@@ -85,6 +85,30 @@ worst path has more slack than these.
        51.3    5    297.3    103.4  u_exch_reset_sync.release_q[1]/QN -> rd0_rsp_valid
        61.3    6    329.7     61.1  u_exch_reset_sync.release_q[1]/QN -> rd1_req_ready
 
+Crossbar channels after global route
+====================================
+
+``make -C flow LEVEL=xrf_top congestion`` routed the placed top globally with
+the platform's 25% layer reduction and compared the wires with the usable
+tracks of each channel and logic column (excerpt in
+``excerpts/xrf_top_congestion.txt``, map in ``images/xrf_top_congestion.png``).
+
+.. code-block:: text
+
+   Total          9047406       1426764           15.77%             4 /  5 / 25
+   upper     26.2 um high,   1191 usable tracks, share mean  41%, worst  78%
+   lower     25.9 um high,   1180 usable tracks, share mean  17%, worst  34%
+   column1   23.8 um wide,   1125 usable tracks, worst share  59%
+
+The overflow is 25 gcells: 12 in the upper channel and 13 in the bank row,
+none in the lower channel or over the tiles. The upper channel averages 41%
+of its tracks, but peaks at 78% at about x = 200 um, above the plan's 70%.
+The placer pulls the landing buffers and bank write registers of tiles 0 to
+3 toward the middle of the channel rather than under their own tiles, so
+their lanes converge there. Fencing each tile's landing buffer under its
+tile, or a channel a few micrometres taller, is the fix to try at the next
+top placement. The map's bins of 4 um hide single overflowing gcells.
+
 Top cell count
 ==============
 

@@ -129,6 +129,49 @@ set usable(M3) [expr {0.5 * [tracks_per_um M3]}]
 set usable(M5) [expr {[tracks_per_um M5] * (1 - 0.336 / 5.4)}]
 set usable(M7) [expr {[tracks_per_um M7] * (1 - 1.216 / 10.8)}]
 
+# ----------------------------------------------------------------------------
+# Tracks and outlines for the map
+# ----------------------------------------------------------------------------
+
+# congestion_map.py reads its capacities from here, so the map and the
+# tables below divide by the same usable tracks.
+set tech [[ord::get_db] getTech]
+set file [open $reports/tracks.txt w]
+puts $file [format "# %-6s %-10s %s" layer direction tracks_per_um]
+foreach layer [concat $horizontal $vertical] {
+  puts $file [format "%-8s %-10s %8.3f" $layer [[$tech findLayer $layer] getDirection] $usable($layer)]
+}
+close $file
+
+# A macro blocks its whole outline on every layer that its master
+# obstructs, which holds for the bank and tile abstracts.
+set die        [$block getDieArea]
+set gcell_grid [$block getGCellGrid]
+set gcells_x   [$gcell_grid getGridX]
+set gcells_y   [$gcell_grid getGridY]
+set file [open $reports/layout.txt w]
+puts $file "design [$block getName]"
+puts $file "dbu    $dbu"
+puts $file "die    [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+puts $file [format "gcell  %d %d %d %d" [lindex $gcells_x 0] [expr {[lindex $gcells_x 1] - [lindex $gcells_x 0]}] \
+                                       [lindex $gcells_y 0] [expr {[lindex $gcells_y 1] - [lindex $gcells_y 0]}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set blocked {}
+  foreach obstruction [$master getObstructions] {
+    if {![$obstruction isVia]} {
+      lappend blocked [[$obstruction getTechLayer] getName]
+    }
+  }
+  set box [$inst getBBox]
+  puts $file "macro [$inst getName] [$master getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]\
+    [lsort -unique $blocked]"
+}
+close $file
+
 set text "Wires across cuts of the crossbar channels, every 10 um\n\n"
 append text [format "%-8s %8s %6s %6s %6s %7s %7s\n" channel x_um M2 M4 M6 wires share]
 set die_width [[$block getDieArea] xMax]
@@ -200,9 +243,15 @@ set head "Crossbar channels and logic columns after global route\n\n"
 foreach name [lsort [array names summary]] {
   append head "$summary($name)\n"
 }
-append head "\nOverflow of $listed listed gcells: upper channel [dict get $overflow upper],\
-  lower channel [dict get $overflow lower], bank row [dict get $overflow banks],\
-  tile rows [dict get $overflow tiles]\n\n"
+if {[file exists $reports/overflow.rpt]} {
+  append head "\nOverflow of $listed listed gcells: upper channel [dict get $overflow upper],\
+    lower channel [dict get $overflow lower], bank row [dict get $overflow banks],\
+    tile rows [dict get $overflow tiles]\n\n"
+} else {
+  # The router writes no report without overflow, so its absence is stated
+  # rather than counted as zero.
+  append head "\nThe router wrote no overflow report; its total is in the log.\n\n"
+}
 set file [open $reports/channels.txt w]
 puts -nonewline $file $head$text
 close $file
