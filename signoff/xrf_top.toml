@@ -11,9 +11,9 @@ patience = 4
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/xrf_top/1_synth.v"
-odb   = "build/xrf_top/6_final.odb"
-gds   = "build/xrf_top/6_final.gds"
+synth = "build/xrf_top/synth.v"
+odb   = "build/xrf_top/final.odb"
+gds   = "build/xrf_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -37,7 +37,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "xrf_tile"
 lef  = "build/xrf_tile/views/xrf_tile.lef"
-gds  = "build/xrf_tile/6_final.gds"
+gds  = "build/xrf_tile/final.gds"
 lib  = { slow = "build/xrf_tile/views/xrf_tile_SS.lib", typical = "build/xrf_tile/views/xrf_tile_TT.lib", fast = "build/xrf_tile/views/xrf_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
