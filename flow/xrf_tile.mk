@@ -62,6 +62,11 @@ WNS_LIMIT      = -50
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 
+# Global routing reserves part of M2 to M4 for pin access. At full capacity
+# it put most wires on M2 to M4 and left M5 and M6 nearly empty, and the
+# detailed router then spent most of its time on M2 violations.
+ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -22,6 +22,8 @@ R04     top       5beca2d   place          0         0           +19.7       25 
 R04     tile      27b5a22   cts            0         0           +20.8 SS,   --        --     24,784, 3,699 um2
                                                                  +8.9 FF
 R05     both      a786c1d   mutants        --        --          --          --        --     --
+R06     tile      (landing) global route   0         0           +14.9 SS,   0         --     --
+                                                                 +8.4 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -31,5 +33,6 @@ The records:
 - R03 First top placement (``r03_top_place_first.rst``)
 - R04 Tile clock tree and top placement (``r04_top_place.rst``)
 - R05 Mutant checks (``r05_mutants.rst``)
+- R06 First tile routing (``r06_tile_route.rst``)
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.

@@ -24,7 +24,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_timing $reports/global_before_repair [list SS FF]
