@@ -22,7 +22,7 @@ R04     top       5beca2d   place          0         0           +19.7       25 
 R04     tile      27b5a22   cts            0         0           +20.8 SS,   --        --     24,784, 3,699 um2
                                                                  +8.9 FF
 R05     both      a786c1d   mutants        --        --          --          --        --     --
-R06     tile      (landing) global route   0         0           +14.9 SS,   0         --     --
+R06     tile      af8c0ce   global route   0         0           +14.9 SS,   0         --     --
                                                                  +8.4 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 

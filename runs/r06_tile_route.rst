@@ -7,7 +7,7 @@ R06 First tile routing
 ============================
 
 The tile was taken from its clock tree into the route stage with the flow of
-commit 27b5a22 and the route settings of the landing commit: global routing
+commit 27b5a22 and the route settings of commit af8c0ce: global routing
 keeps half of M2, 30% of M3 and 20% of M4 for pin access, and the separate
 ``pin_access`` step before global routing was dropped. Four threads were
 used. The excerpt is ``excerpts/xrf_tile_route.txt``.
