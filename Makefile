@@ -33,7 +33,7 @@ model:
 	git diff --exit-code --stat -- tests/cases
 
 bench:
-	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only lock,design,bench --out $(BUILD)/signoff/$(level).bench &&) true
+	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$(level).bench &&) true
 
 mutants:
 	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only mutants --out $(BUILD)/signoff/$(level).mutants &&) true
@@ -82,8 +82,11 @@ floorplan-check: tile-place
 # minutes each, so only the first runs in CI.
 SCAN_TILE    = SCAN_LEVEL=xrf_tile SCAN_CHAINS=$(TILE_OUT)/reports/place/scan_chains.txt
 
-scan-check: tile-place
-	$(SCAN_TILE) SCAN_DB=$(TILE_OUT)/place.odb SCAN_OUT=$(TILE_OUT)/scan_shift tclsh checks/scan_shift.tcl
+# SCAN_STAGE=final takes the routed databases, which must be built already.
+SCAN_STAGE ?= place
+
+scan-check: $(if $(filter place,$(SCAN_STAGE)),tile-place)
+	$(SCAN_TILE) SCAN_DB=$(TILE_OUT)/$(SCAN_STAGE).odb SCAN_OUT=$(TILE_OUT)/scan_shift tclsh checks/scan_shift.tcl
 
 scan-check-damaged: tile-place
 	DAMAGE_DB=$(TILE_OUT)/place.odb DAMAGE_OUT=$(TILE_OUT)/scan_damaged.odb $(OPENROAD) checks/scan_damage.tcl
@@ -99,9 +102,251 @@ scan-check-damaged: tile-place
 TOP_OUT      = $(abspath $(BUILD))/xrf_top
 
 top-scan-check:
-	SCAN_LEVEL=xrf_top SCAN_DB=$(TOP_OUT)/place.odb SCAN_CHAINS=$(TOP_OUT)/reports/place/scan_chains.txt \
-	  SCAN_TILE_DB=$(TILE_OUT)/place.odb SCAN_TILE_CHAINS=$(TILE_OUT)/reports/place/scan_chains.txt \
+	SCAN_LEVEL=xrf_top SCAN_DB=$(TOP_OUT)/$(SCAN_STAGE).odb SCAN_CHAINS=$(TOP_OUT)/reports/place/scan_chains.txt \
+	  SCAN_TILE_DB=$(TILE_OUT)/$(SCAN_STAGE).odb SCAN_TILE_CHAINS=$(TILE_OUT)/reports/place/scan_chains.txt \
 	  SCAN_OUT=$(TOP_OUT)/scan_shift tclsh checks/scan_shift.tcl
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation and reset structure
+# ----------------------------------------------------------------------------
+
+# The synthesized netlists of both levels by default, which these targets
+# build. NETLIST_TOP and NETLIST_TILE name others, such as the routed ones,
+# which must be built already.
+NETLIST_TOP    ?= $(TOP_OUT)/synth.v
+NETLIST_TILE   ?= $(TILE_OUT)/synth.v
+RESET_BUILDS    = $(if $(filter $(TOP_OUT)/synth.v,$(abspath $(NETLIST_TOP))),tile-place top-synth)
+RESET_SIM       = RESET_NETLIST_TILE=$(abspath $(NETLIST_TILE)) tclsh checks/reset_sim.tcl
+RESET_STRUCTURE = STRUCTURE_TILE_VIEWS=$(TILE_OUT)/views $(OPENROAD) checks/reset_structure.tcl
+
+.PHONY: reset-check reset-check-damaged reset-structure-check
+
+reset-check: $(RESET_BUILDS)
+	RESET_NETLIST_TOP=$(abspath $(NETLIST_TOP)) RESET_OUT=$(TOP_OUT)/reset_sim $(RESET_SIM)
+
+# The bad input is a copy of the top netlist whose first exchange settling
+# flop takes a constant, so the exchange logic never sees its reset.
+reset-check-damaged: $(RESET_BUILDS)
+	DAMAGE_NETLIST=$(abspath $(NETLIST_TOP)) DAMAGE_OUT=$(TOP_OUT)/reset_damaged.v tclsh checks/reset_damage.tcl
+	! RESET_NETLIST_TOP=$(TOP_OUT)/reset_damaged.v RESET_OUT=$(TOP_OUT)/reset_sim_damaged $(RESET_SIM) \
+	  >$(TOP_OUT)/reset_damaged.log
+	grep -qE '^FAIL  power-up/released +ports .*unknown:.* rd0_req_ready' $(TOP_OUT)/reset_damaged.log
+	grep -qE '^FAIL  power-up/released +u_tile0 .*unknown:.* u_tile0.tile_live' $(TOP_OUT)/reset_damaged.log
+	! grep -q '^FAIL  setup ' $(TOP_OUT)/reset_damaged.log
+	@echo "reset check: fails on the damaged copy, with the read ports and tiles unknown after reset"
+
+# The top's synchronizers, then a copy with the root gate's enable on the
+# first exchange synchronizer flop, which must fail on that load and on the
+# flops behind the gate.
+reset-structure-check: $(RESET_BUILDS)
+	STRUCTURE_NETLIST=$(abspath $(NETLIST_TOP)) $(RESET_STRUCTURE) >$(TOP_OUT)/reset_structure.log \
+	  || { grep -E '^(PASS|FAIL|INFO|Error)' $(TOP_OUT)/reset_structure.log; exit 1; }
+	grep -E '^(PASS|FAIL|INFO|reset structure)' $(TOP_OUT)/reset_structure.log
+	DAMAGE_NETLIST=$(abspath $(NETLIST_TOP)) DAMAGE_OUT=$(TOP_OUT)/structure_damaged.v \
+	  tclsh checks/reset_structure_damage.tcl
+	! STRUCTURE_NETLIST=$(TOP_OUT)/structure_damaged.v $(RESET_STRUCTURE) >$(TOP_OUT)/structure_damaged.log
+	grep -q '^FAIL  exch/first_stage .*u_root_gate.u_cell/ENA' $(TOP_OUT)/structure_damaged.log
+	grep -q '^FAIL  resets/gates .*behind u_root_gate.u_cell' $(TOP_OUT)/structure_damaged.log
+	@echo "reset structure check: passes on the top netlist, fails on the damaged copy"
+
+# ----------------------------------------------------------------------------
+# Targets that signoff does not measure
+# ----------------------------------------------------------------------------
+
+# SLVT share, tile channels and the tile's final utilization from the final
+# databases, the summed IR drop from both levels' sign-off reports, and the
+# idle and partial-load ratios from both levels' power runs. Every script
+# runs, and the target fails after them if any of them failed.
+TILE_FINAL    ?= $(TILE_OUT)/final.odb
+TOP_FINAL     ?= $(TOP_OUT)/final.odb
+REPORTS       ?= $(abspath $(BUILD))/signoff
+TARGETS_OUT    = $(abspath $(BUILD))/targets
+REPORT_CHECK   = python3 checks/report_targets.py
+IR_REPORTS     = --top $(REPORTS)/xrf_top/report.json --tile $(REPORTS)/xrf_tile/report.json
+POWER_REPORTS  = --full $(REPORTS)/xrf_top/report.json --idle $(REPORTS)/xrf_top.idle/report.json \
+                 --partial $(REPORTS)/xrf_top.partial/report.json \
+                 --tile-full $(REPORTS)/xrf_tile/report.json --tile-idle $(REPORTS)/xrf_tile.idle/report.json \
+                 --tile-partial $(REPORTS)/xrf_tile.partial/report.json
+
+.PHONY: power-loads targets targets-damaged
+
+# The power check of both levels on the idle and partial-load bench runs,
+# each over the window that the run prints. Full load comes from each
+# level's sign-off run.
+power-loads:
+	$(SIGNOFF) signoff/xrf_top.toml --only power -D power_run=idle -D power_from=idle_start_ns \
+	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_top.idle
+	$(SIGNOFF) signoff/xrf_top.toml --only power -D power_run=partial -D power_from=partial_start_ns \
+	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_top.partial
+	$(SIGNOFF) signoff/xrf_tile.toml --only power -D power_run=idle -D power_from=idle_start_ns \
+	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_tile.idle
+	$(SIGNOFF) signoff/xrf_tile.toml --only power -D power_run=partial -D power_from=partial_start_ns \
+	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_tile.partial
+
+targets:
+	failed=0; \
+	TARGETS_TILE_DB=$(TILE_FINAL) TARGETS_TOP_DB=$(TOP_FINAL) $(OPENROAD) checks/targets.tcl || failed=1; \
+	$(REPORT_CHECK) ir $(IR_REPORTS) || failed=1; \
+	$(REPORT_CHECK) power $(POWER_REPORTS) || failed=1; \
+	exit $$failed
+
+# Each script on bad inputs: the crafted reports, which must be what their
+# generator writes today, and copies of the final databases with SLVT cells
+# swapped in and u_tile3 moved to leave a 20 um channel. Every power case
+# names the tile's reports, so that none falls back to a sign-off run's.
+CASES       = tests/cases/targets
+CASE_TILES  = --tile-full $(CASES)/tile_full.json --tile-idle $(CASES)/tile_idle.json \
+              --tile-partial $(CASES)/tile_partial.json
+CASE_POWER  = $(REPORT_CHECK) power --full $(CASES)/top_full.json
+
+targets-damaged:
+	python3 $(CASES)/make_reports.py >/dev/null
+	git diff --exit-code --stat -- $(CASES)
+	mkdir -p $(TARGETS_OUT)
+	$(REPORT_CHECK) ir --top $(CASES)/top_full.json --tile $(CASES)/tile_full.json
+	! $(REPORT_CHECK) ir --top $(CASES)/top_full_ir_high.json --tile $(CASES)/tile_full.json >$(TARGETS_OUT)/ir_high.log
+	grep -q '^FAIL  ir/VDD .*3.050%' $(TARGETS_OUT)/ir_high.log
+	grep -q '^PASS  ir/VSS' $(TARGETS_OUT)/ir_high.log
+	! $(REPORT_CHECK) ir --top $(CASES)/top_full.json --tile $(CASES)/tile_full_ir_unreadable.json >$(TARGETS_OUT)/ir_unreadable.log
+	grep -q '^FAIL  ir/xrf_tile .*drop/VSS does not read' $(TARGETS_OUT)/ir_unreadable.log
+	$(CASE_POWER) --idle $(CASES)/top_idle.json --partial $(CASES)/top_partial.json $(CASE_TILES)
+	! $(CASE_POWER) --idle $(CASES)/top_idle_high.json --partial $(CASES)/top_partial.json \
+	  $(CASE_TILES) >$(TARGETS_OUT)/idle_high.log
+	grep -q '^FAIL  power/idle .*20.0% of full load' $(TARGETS_OUT)/idle_high.log
+	! $(CASE_POWER) --idle $(CASES)/top_idle.json --partial $(CASES)/top_partial.json \
+	  --tile-full $(CASES)/tile_full.json --tile-idle $(CASES)/tile_idle_high.json \
+	  --tile-partial $(CASES)/tile_partial.json >$(TARGETS_OUT)/tile_idle_high.log
+	grep -q '^FAIL  power/idle .*17.9% of full load' $(TARGETS_OUT)/tile_idle_high.log
+	grep -q '^PASS  power/partial ' $(TARGETS_OUT)/tile_idle_high.log
+	! $(CASE_POWER) --idle $(CASES)/top_idle_wrong_run.json --partial $(CASES)/top_partial.json \
+	  $(CASE_TILES) >$(TARGETS_OUT)/idle_wrong_run.log
+	grep -q '^FAIL  power/xrf_top/idle .*not test=idle' $(TARGETS_OUT)/idle_wrong_run.log
+	! $(CASE_POWER) --idle $(CASES)/top_idle.json --partial $(CASES)/top_partial_missing.json \
+	  $(CASE_TILES) >$(TARGETS_OUT)/partial_missing.log
+	grep -q '^FAIL  power/xrf_top/partial .*no figure macro_power_mw' $(TARGETS_OUT)/partial_missing.log
+	! $(CASE_POWER) --idle $(CASES)/top_idle.json --partial $(CASES)/top_partial_other_database.json \
+	  $(CASE_TILES) >$(TARGETS_OUT)/partial_other_database.log
+	grep -q '^FAIL  power/inputs .*final.odb in partial' $(TARGETS_OUT)/partial_other_database.log
+	DAMAGE_DB=$(TOP_FINAL) DAMAGE_OUT=$(TARGETS_OUT)/top_damaged.odb DAMAGE_SLVT_PCT=35 DAMAGE_CHANNEL_UM=20 \
+	  $(OPENROAD) checks/targets_damage.tcl
+	DAMAGE_DB=$(TILE_FINAL) DAMAGE_OUT=$(TARGETS_OUT)/tile_damaged.odb DAMAGE_SLVT_PCT=60 \
+	  $(OPENROAD) checks/targets_damage.tcl
+	! TARGETS_TILE_DB=$(TILE_FINAL) TARGETS_TOP_DB=$(TARGETS_OUT)/top_damaged.odb \
+	  $(OPENROAD) checks/targets.tcl >$(TARGETS_OUT)/top_damaged.log
+	grep -q '^FAIL  slvt/xrf_top ' $(TARGETS_OUT)/top_damaged.log
+	grep -q '^FAIL  channels/width .*u_tile2-u_tile3 20.000' $(TARGETS_OUT)/top_damaged.log
+	! TARGETS_TILE_DB=$(TARGETS_OUT)/tile_damaged.odb TARGETS_TOP_DB=$(TOP_FINAL) \
+	  $(OPENROAD) checks/targets.tcl >$(TARGETS_OUT)/tile_damaged.log
+	grep -q '^FAIL  slvt/xrf_tile ' $(TARGETS_OUT)/tile_damaged.log
+	grep -q '^FAIL  slvt/block ' $(TARGETS_OUT)/tile_damaged.log
+	@echo "targets: each script fails on its damaged inputs"
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# The top linked flat with its eight tiles, in one sta session for each
+# corner and mode. The inputs are the netlists and parasitics of the sign-off
+# runs of both levels, in which % stands for the corner. FLAT_SOURCE=flow
+# takes the flow's final netlists and its one SPEF for every corner instead.
+# NO_SPEF=1 is a development run without parasitics, which never passes.
+FLAT_SOURCE   ?= signoff
+FLAT_OUT      ?= $(abspath $(BUILD))/flat_timing
+FLAT_CORNERS  ?= SS FF
+FLAT_MODES    ?= func shift
+FLAT_THREADS  ?= 3
+NO_SPEF       ?= 0
+
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_TOP_NETLIST  ?= $(abspath $(BUILD))/signoff/xrf_top/layout/final.v
+FLAT_TILE_NETLIST ?= $(abspath $(BUILD))/signoff/xrf_tile/layout/final.v
+FLAT_TOP_SPEF     ?= $(abspath $(BUILD))/signoff/xrf_top/parasitics/%.spef
+FLAT_TILE_SPEF    ?= $(abspath $(BUILD))/signoff/xrf_tile/parasitics/%.spef
+else ifeq ($(FLAT_SOURCE),flow)
+FLAT_TOP_NETLIST  ?= $(TOP_OUT)/final.v
+FLAT_TILE_NETLIST ?= $(TILE_OUT)/final.v
+FLAT_TOP_SPEF     ?= $(TOP_OUT)/final.spef
+FLAT_TILE_SPEF    ?= $(TILE_OUT)/final.spef
+else
+$(error FLAT_SOURCE is '$(FLAT_SOURCE)', not signoff or flow)
+endif
+
+# The standard cells of every flavour and the banks' typical-only view, as
+# the flow's settings of the top list them for each corner
+FLOW_QUERY = MAKEFLAGS= $(MAKE) -s --no-print-directory -C flow LEVEL=xrf_top BUILD=$(abspath $(BUILD)) flow-value --eval
+flat_libs  = $(shell $(FLOW_QUERY) 'flow-value: ; @echo $$(filter-out $$(MACRO_LIBS_$(1)),$$(LIBS_$(1))) $$(BANK_LIB)')
+
+FLAT_RUN = FLAT_OUT=$(FLAT_OUT) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" \
+           FLAT_THREADS=$(FLAT_THREADS) NO_SPEF=$(NO_SPEF) \
+           FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+           FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+           FLAT_TYPICAL_LIBS="$(shell $(FLOW_QUERY) 'flow-value: ; @echo $$(BANK_LIB)')" \
+           $(foreach corner,SS TT FF,FLAT_LIBS_$(corner)="$(call flat_libs,$(corner))")
+
+.PHONY: flat-timing flat-timing-damaged
+
+flat-timing:
+	$(FLAT_RUN) tclsh checks/flat_timing.tcl
+
+# The bad inputs are a copy of the top's SPEF with the nets into every
+# tile's enable pin 1000 times heavier, which must fail the enable path of
+# every tile, a copy of the tile's SPEF with every tenth net left out, and a
+# tile SPEF that is missing.
+FLAT_DAMAGED = $(FLAT_OUT)/damaged
+
+flat-timing-damaged:
+	mkdir -p $(FLAT_DAMAGED)
+	rm -f $(FLAT_DAMAGED)/missing.spef
+	DAMAGE_TOP_SPEF=$(subst %,SS,$(FLAT_TOP_SPEF)) DAMAGE_TILE_SPEF=$(subst %,SS,$(FLAT_TILE_SPEF)) \
+	  DAMAGE_OUT=$(FLAT_DAMAGED) tclsh checks/flat_timing_damage.tcl
+	! $(FLAT_RUN) NO_SPEF=0 FLAT_CORNERS=SS FLAT_MODES=func FLAT_OUT=$(FLAT_DAMAGED)/enable \
+	  FLAT_TOP_SPEF=$(FLAT_DAMAGED)/xrf_top_enable.spef tclsh checks/flat_timing.tcl >$(FLAT_DAMAGED)/enable.log
+	test $$(grep -cE '^FAIL  SS/func +enable u_tile[0-7] +setup -' $(FLAT_DAMAGED)/enable.log) -eq 8
+	! grep -qE '^FAIL  SS/func +(link|parasitics|session) ' $(FLAT_DAMAGED)/enable.log
+	! $(FLAT_RUN) NO_SPEF=0 FLAT_CORNERS=SS FLAT_MODES=func FLAT_OUT=$(FLAT_DAMAGED)/sparse \
+	  FLAT_TILE_SPEF=$(FLAT_DAMAGED)/xrf_tile_sparse.spef tclsh checks/flat_timing.tcl >$(FLAT_DAMAGED)/sparse.log
+	grep -qE '^FAIL  SS/func +parasitics .*loaded nets without parasitics [1-9]' $(FLAT_DAMAGED)/sparse.log
+	! $(FLAT_RUN) NO_SPEF=0 FLAT_CORNERS=SS FLAT_MODES=func FLAT_OUT=$(FLAT_DAMAGED)/missing \
+	  FLAT_TILE_SPEF=$(FLAT_DAMAGED)/missing.spef tclsh checks/flat_timing.tcl >$(FLAT_DAMAGED)/missing.log
+	grep -qE '^FAIL  setup +inputs +FLAT_TILE_SPEF .*missing.spef' $(FLAT_DAMAGED)/missing.log
+	@echo "flat timing: fails on the slow enable nets, the sparse tile SPEF and the missing one"
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, the sign-off command at both
+# levels, and the project's own scripts. Detailed routing repeats exactly
+# only at a fixed thread count, so the flow runs pinned at FLOW_THREADS.
+FLOW_THREADS ?= 8
+FLOW_MAKE     = $(MAKE) -C flow BUILD=$(abspath $(BUILD)) NUM_THREADS=$(FLOW_THREADS)
+
+.PHONY: build-final signoff signoff-levels
+
+build-final:
+	$(FLOW_MAKE) LEVEL=xrf_tile final views $(TILE_OUT)/final.png
+	$(FLOW_MAKE) LEVEL=xrf_top final $(TOP_OUT)/final.png
+	cmp $(TOP_OUT)/bumps.toml signoff/xrf_top.bumps.toml
+
+# The tile's run must stand in build/signoff/xrf_tile, where the top's
+# levels check looks for it.
+signoff-levels: build-final
+	failed=0; \
+	signoff run -j $(CORES) signoff/xrf_tile.toml || failed=1; \
+	signoff run -j $(CORES) signoff/xrf_top.toml || failed=1; \
+	exit $$failed
+
+signoff: build-final
+	failed=0; \
+	$(MAKE) signoff-levels || failed=1; \
+	$(MAKE) power-loads || failed=1; \
+	$(MAKE) targets || failed=1; \
+	$(MAKE) reset-check NETLIST_TOP=$(TOP_OUT)/final.v NETLIST_TILE=$(TILE_OUT)/final.v || failed=1; \
+	$(MAKE) reset-structure-check NETLIST_TOP=$(TOP_OUT)/final.v || failed=1; \
+	$(MAKE) flat-timing || failed=1; \
+	$(MAKE) scan-check SCAN_STAGE=final || failed=1; \
+	$(MAKE) top-scan-check SCAN_STAGE=final || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)/xrf_tile $(BUILD)/xrf_top $(BUILD)/signoff

@@ -169,8 +169,10 @@ its timing is given in section 5.3.
 
 The top-level tree drives the clock pin of each tile early by the insertion
 delay of the tile, so the registers of both levels are clocked at one mean
-arrival. The bank clock pins are leaves of the register tree,
-placed about 60 ps ahead of it as given in section 5.4.
+arrival. The bank clock pins are taken off the tree while it is built. Each
+then gets a buffer of its own at the pin, fed from the tree net below the
+block-root gate that puts the pin about 60 ps ahead of the bank's write
+registers, as given in section 5.4.
 
 4. Resets
 =========
@@ -181,7 +183,12 @@ asynchronously and releases after two edges of its clock. Two plain clocked
 flops follow each synchronizer and drive every synchronous reset and every
 forced gate enable of that domain. This keeps the asynchronous assertion
 away from the synchronous logic, so every flop resets on the same edge and
-no gate can pass a short pulse to a bank. The internal reset is asserted at
+no gate can pass a short pulse to a bank. The one exception is the early
+reset that drops the read ports' ``rd<r>_req_ready`` and ``rd<r>_rsp_valid``
+and the slave's ``ahb_hreadyout`` at the fall of the pin. Through the
+handshake of each read port it reaches the D inputs of that port's
+registers, so one of them can go metastable at the assertion. Every such
+register is cleared by the internal reset two edges later. The internal reset is asserted at
 the second edge after the pin falls, and synchronously reset registers clear
 at the edge after that. The bank contents are kept through both resets.
 
@@ -199,9 +206,14 @@ Reset            Synchronizer  Extra hold   Internal reset ends
 4.1 Exchange reset
 ------------------
 
-The internal exchange reset forces every clock-gate enable on (block root,
-tile roots, stages and entry groups), so the synchronous resets reach every
-flop even in idle. It is held for ``RESET_HOLD`` cycles after the flops
+The internal exchange reset forces on every clock gate in front of a
+register with a reset (the block root, the tile roots and the gates of the
+state, count and flag registers), so the synchronous resets reach every
+such flop even in idle. Gates in front of data registers without a reset
+(the tile's capture, syndrome and correction stages, the queue slots, the
+program entry fields and the configuration read data) keep their own
+enables. The four-state reset simulation finds no register with a reset
+left unknown after the reset, in idle or after a power-up. It is held for ``RESET_HOLD`` cycles after the flops
 release it, so that the enable registers, the tiles and the fabric side all
 see it. The fabric side keeps running. It sees the exchange side's reset
 state through a synchronizer and answers every access to the exchange side

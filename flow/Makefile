@@ -117,8 +117,10 @@ VIEW_KEY_VARS      = DESIGN LIBS_SS LIBS_TT LIBS_FF DONT_USE VIEW_SOURCE $(VIEW_
 CTS_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
                      CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
                      SLVT_LIMIT WNS_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(CTS_VARS)
-ROUTE_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+GRT_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      ROUTE_ADJUSTMENTS ROUTE_WNS_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
+                     $(ROUTE_VARS)
+ROUTE_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      RCX_RULES $(ROUTE_VARS)
 FINAL_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT FILL_CELLS RCX_RULES $(FINAL_VARS)
 
@@ -126,7 +128,7 @@ export LEVEL OUT ROOT SCRIPTS LEVEL_DIR NUM_THREADS
 export PLATFORM_DIR TECH_LEF SITE RC_TCL TRACKS_TCL
 export LIBS_TT LIBS_FF SDC_FUNC SDC_VIEWS
 export $(sort $(SYNTH_KEY_VARS) $(FLOORPLAN_KEY_VARS) $(PLACE_KEY_VARS) $(VIEW_KEY_VARS))
-export $(sort $(CTS_KEY_VARS) $(ROUTE_KEY_VARS) $(FINAL_KEY_VARS))
+export $(sort $(CTS_KEY_VARS) $(GRT_KEY_VARS) $(ROUTE_KEY_VARS) $(FINAL_KEY_VARS))
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -172,9 +174,11 @@ $(OUT)/synth.v: $(OUT)/synth.key
 # Floorplan: scan flops, outline, taps, pins, power grid
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) \
+# The macros' views are read from the floorplan on, so their content is an
+# input there.
+FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) \
                    $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl floorplan.tcl scan_swap.tcl) \
-                   $(wildcard $(LEVEL_DIR)/*.tcl)
+                   $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl pdn.tcl))
 
 $(OUT)/floorplan.key: FORCE | $(OUT)/synth.v
 	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_KEY_VARS))
@@ -221,23 +225,40 @@ congestion: $(OUT)/congestion.png
 # Clock tree: root gate, tree, repair at the slow and fast corners
 # ----------------------------------------------------------------------------
 
-CTS_INPUTS = $(OUT)/place.odb $(SDC_FUNC) \
-             $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl cts.tcl)
+# A level with its own tree names its own stage script.
+CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
+CTS_INPUTS  = $(OUT)/place.odb $(SDC_FUNC) \
+              $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl) $(CTS_SCRIPT)
 
 $(OUT)/cts.key: FORCE | $(OUT)/place.odb
 	$(call write_key,$(CTS_INPUTS),$(CTS_KEY_VARS))
 
 $(OUT)/cts.odb: $(OUT)/cts.key
-	$(call run_stage,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
+	$(call run_stage,cts,$(OPENROAD) $(CTS_SCRIPT))
 
 # ----------------------------------------------------------------------------
-# Routing: global route, repair, detailed route
+# Global routing: global route and repair on the global routes
 # ----------------------------------------------------------------------------
 
-ROUTE_INPUTS = $(OUT)/cts.odb $(SDC_FUNC) \
+GRT_INPUTS = $(OUT)/cts.odb $(SDC_FUNC) \
+             $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl grt.tcl)
+
+$(OUT)/grt.key: FORCE | $(OUT)/cts.odb
+	$(call write_key,$(GRT_INPUTS),$(GRT_KEY_VARS))
+
+$(OUT)/grt.odb: $(OUT)/grt.key
+	$(call run_stage,grt,$(OPENROAD) $(SCRIPTS)/grt.tcl)
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the global routes
+# ----------------------------------------------------------------------------
+
+# Detailed routing is most of the run time, so it restarts from the saved
+# global route alone.
+ROUTE_INPUTS = $(OUT)/grt.odb $(SDC_FUNC) \
                $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl route.tcl)
 
-$(OUT)/route.key: FORCE | $(OUT)/cts.odb
+$(OUT)/route.key: FORCE | $(OUT)/grt.odb
 	$(call write_key,$(ROUTE_INPUTS),$(ROUTE_KEY_VARS))
 
 $(OUT)/route.odb: $(OUT)/route.key
@@ -316,8 +337,9 @@ views:     $(VIEWS)
 abstract:  views
 image:     $(OUT)/floorplan.png $(OUT)/place.png
 
-.PHONY: cts route final gds
+.PHONY: cts grt route final gds
 cts:       $(OUT)/cts.odb
+grt:       $(OUT)/grt.odb
 route:     $(OUT)/route.odb
 final:     $(OUT)/final.odb $(OUT)/final.gds
 gds:       $(OUT)/final.gds

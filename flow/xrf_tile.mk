@@ -64,8 +64,12 @@ MAX_ROUTING_LAYER = M6
 
 # Global routing reserves part of M2 to M4 for pin access. At full capacity
 # it put most wires on M2 to M4 and left M5 and M6 nearly empty, and the
-# detailed router then spent most of its time on M2 violations.
-ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2
+# detailed router then spent most of its time on M2 violations. At 0.5 on M2
+# (run R06) the first detailed iteration still left 5,500 of its 9,059
+# markers on M2, most of them end-of-line keep-outs, and the whole route took
+# over three hours on four threads; global use was 30%, so M2 and M3 give up
+# more of their tracks to the upper layers.
+ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 
 # ----------------------------------------------------------------------------
 # Views

@@ -64,9 +64,42 @@ SLVT_LIMIT     = 32
 WNS_LIMIT      = -50
 
 PLACE_VARS     = FALSE_PATH_ENDPOINTS
-CTS_VARS       = FALSE_PATH_ENDPOINTS
 ROUTE_VARS     = FALSE_PATH_ENDPOINTS
 FINAL_VARS     = FALSE_PATH_ENDPOINTS
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_SCRIPT     = $(LEVEL_DIR)/cts.tcl
+ROOT_GATE      = u_root_gate.u_cell
+
+# At the full derate the builder's delay buffers put the always-on registers
+# 145 ps and the ungated registers under the root gate 53 ps after the gated
+# ones, and the tile clock pins about 60 ps late (run R07).
+CTS_DELAY_DERATE = 0.75
+
+# Each bank clock pin joins the tree 60 ps ahead of its write registers, so
+# that the bank's 50 ps hold is met at its 138 inputs without hold buffers.
+BANK_CELL        = fakeram_256x128
+BANK_CLOCK_PIN   = clk
+BANK_CLOCK_LEAD  = 60
+BANK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+BANK_BUFFER_PS   = 25
+BANK_CLOCK_RADIUS = 60
+CLOCK_WIRE_PS_PER_UM = 0.3
+
+# Register groups whose mean clock arrival is reported after the tree
+CLOCK_GROUPS   = always-on "u_phase.* u_exch_reset_hold.* g_link*tile_*" \
+                 bank-writes "g_bank*u_write.*" \
+                 landing "g_landing*" \
+                 read-ports "g_read*" \
+                 receive "u_receive.*" \
+                 status "u_status.*"
+
+CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CTS_DELAY_DERATE BANK_CELL BANK_CLOCK_PIN \
+                 BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS BANK_CLOCK_RADIUS CLOCK_WIRE_PS_PER_UM \
+                 CLOCK_GROUPS
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -75,3 +108,8 @@ FINAL_VARS     = FALSE_PATH_ENDPOINTS
 # Signals up to M7, supplies up to M9
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# The first pass routes with the block-root gate's enable path and the hold
+# misses that the tree leaves (run R07) still open, so that the sign-off run
+# sees the whole layout.
+ROUTE_WNS_LIMIT = -300

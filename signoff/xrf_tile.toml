@@ -66,6 +66,25 @@ load_ff = 10.0
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Full load is the sustained run's window with every bus kept and every bank
+# written each cycle.
+# The tile is measured where it stands, as tile 0 of the top's bench.
+# The idle and partial-load runs of the power ratios name their bench run
+# and window with -D.
+[vars]
+power_run  = "workload"
+power_from = "full_load_start_ns"
+power_to   = "full_load_end_ns"
+
+[power]
+workload = "test=$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -77,3 +96,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The tile's reset comes synchronized from the top, so it holds no reset
+# synchronizer for test mode to bypass. The port stays, so that every tile
+# boundary carries the same test controls.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no reset synchronizer inside the tile"
