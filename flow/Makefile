@@ -95,7 +95,10 @@ HOLD_BUFFER_PERCENT ?= 20
 HOLD_CELLS        ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 ROUTE_ADJUSTMENTS ?=
 ROUTE_WNS_LIMIT   ?= -20
-FILL_CELLS        ?= FILLER_ASAP7_75t_$(VT_TAG) FILLERxp5_ASAP7_75t_$(VT_TAG)
+ROUTE_END_ITERATION ?=
+ECO_END_ITERATION ?= 10
+ECO_NET_LIMIT     ?= 200
+FILL_CELLS        ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 
 SC_LEFS       := $(foreach vt,$(VT_LIST),$(call cell_lef,$(vt)))
 SYNTH_LIBS    := $(call corner_libs,SS,$(SYNTH_VT_LIST))
@@ -121,14 +124,16 @@ GRT_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER 
                      ROUTE_ADJUSTMENTS ROUTE_WNS_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
                      $(ROUTE_VARS)
 ROUTE_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                     RCX_RULES $(ROUTE_VARS)
+                     ROUTE_END_ITERATION RCX_RULES $(ROUTE_VARS)
+ECO_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     ROUTE_ADJUSTMENTS ECO_END_ITERATION ECO_NET_LIMIT $(ROUTE_VARS)
 FINAL_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT FILL_CELLS RCX_RULES $(FINAL_VARS)
 
 export LEVEL OUT ROOT SCRIPTS LEVEL_DIR NUM_THREADS
 export PLATFORM_DIR TECH_LEF SITE RC_TCL TRACKS_TCL
 export LIBS_TT LIBS_FF SDC_FUNC SDC_VIEWS
 export $(sort $(SYNTH_KEY_VARS) $(FLOORPLAN_KEY_VARS) $(PLACE_KEY_VARS) $(VIEW_KEY_VARS))
-export $(sort $(CTS_KEY_VARS) $(GRT_KEY_VARS) $(ROUTE_KEY_VARS) $(FINAL_KEY_VARS))
+export $(sort $(CTS_KEY_VARS) $(GRT_KEY_VARS) $(ROUTE_KEY_VARS) $(ECO_KEY_VARS) $(FINAL_KEY_VARS))
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -178,7 +183,7 @@ $(OUT)/synth.v: $(OUT)/synth.key
 # input there.
 FLOORPLAN_INPUTS = $(OUT)/synth.v $(SDC_FUNC) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_FF) \
                    $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl floorplan.tcl scan_swap.tcl) \
-                   $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl pdn.tcl))
+                   $(sort $(wildcard $(addprefix $(LEVEL_DIR)/,floorplan.tcl pins.tcl pdn.tcl)))
 
 $(OUT)/floorplan.key: FORCE | $(OUT)/synth.v
 	$(call write_key,$(FLOORPLAN_INPUTS),$(FLOORPLAN_KEY_VARS))
@@ -265,13 +270,26 @@ $(OUT)/route.odb: $(OUT)/route.key
 	$(call run_stage,route,$(OPENROAD) $(SCRIPTS)/route.tcl)
 
 # ----------------------------------------------------------------------------
+# ECO: the nets of the router's last markers rerouted
+# ----------------------------------------------------------------------------
+
+ECO_INPUTS = $(OUT)/route.odb $(SDC_FUNC) \
+             $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl eco.tcl)
+
+$(OUT)/eco.key: FORCE | $(OUT)/route.odb
+	$(call write_key,$(ECO_INPUTS),$(ECO_KEY_VARS))
+
+$(OUT)/eco.odb: $(OUT)/eco.key
+	$(call run_stage,eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
+
+# ----------------------------------------------------------------------------
 # Final: fill, database, DEF, netlist, parasitics and GDS
 # ----------------------------------------------------------------------------
 
-FINAL_INPUTS = $(OUT)/route.odb $(SDC_FUNC) \
+FINAL_INPUTS = $(OUT)/eco.odb $(SDC_FUNC) \
                $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl final.tcl)
 
-$(OUT)/final.key: FORCE | $(OUT)/route.odb
+$(OUT)/final.key: FORCE | $(OUT)/eco.odb
 	$(call write_key,$(FINAL_INPUTS),$(FINAL_KEY_VARS))
 
 $(OUT)/final.odb: $(OUT)/final.key
@@ -286,11 +304,16 @@ $(OUT)/klayout.lyt: $(KLAYOUT_TECH)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(OUT)
 
-# The cells stay instances of the kit's own layouts.
-$(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt
-	$(call run_stage,gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/final.def \
-	  -rd in_files="$(SC_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(OUT)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py)
+# The cells stay instances of the kit's own layouts, and a hardened block
+# is merged from its own GDS. A macro with no layout (the banks) is allowed
+# to stay empty only where the level names it.
+MACRO_GDS       ?=
+GDS_ALLOW_EMPTY ?=
+
+$(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt $(MACRO_GDS)
+	$(call run_stage,gds,env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(OUT)/final.def -rd in_files="$(SC_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rm $(FLOW_HOME)/util/def2stream.py)
 
 # ----------------------------------------------------------------------------
 # Views for the level above: abstract LEF and one Liberty per corner
@@ -337,10 +360,11 @@ views:     $(VIEWS)
 abstract:  views
 image:     $(OUT)/floorplan.png $(OUT)/place.png
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 cts:       $(OUT)/cts.odb
 grt:       $(OUT)/grt.odb
 route:     $(OUT)/route.odb
+eco:       $(OUT)/eco.odb
 final:     $(OUT)/final.odb $(OUT)/final.gds
 gds:       $(OUT)/final.gds
 

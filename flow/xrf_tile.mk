@@ -71,6 +71,13 @@ MAX_ROUTING_LAYER = M6
 # more of their tracks to the upper layers.
 ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 
+# With these settings the router was down to 11 markers after its fifth
+# iteration (two hours on eight threads), and the next ones spent over
+# fifteen minutes each on them without a change (run R07). The router's
+# count starts at 0, so it stops after iteration 6, and what is left goes to
+# the ECO stage.
+ROUTE_END_ITERATION = 6
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

@@ -25,6 +25,11 @@ MACRO_LIBS_SS  = $(BANK_LIB) $(TILE_VIEWS)/xrf_tile_SS.lib
 MACRO_LIBS_TT  = $(BANK_LIB) $(TILE_VIEWS)/xrf_tile_TT.lib
 MACRO_LIBS_FF  = $(BANK_LIB) $(TILE_VIEWS)/xrf_tile_FF.lib
 
+# The GDS takes the routed tile's layout. The bank model has an abstract and
+# no layout, so its cell stays empty.
+MACRO_GDS       = $(BUILD_DIR)/xrf_tile/final.gds
+GDS_ALLOW_EMPTY = fakeram_256x128
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -108,6 +113,10 @@ CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CTS_DELAY_DERATE BANK
 # Signals up to M7, supplies up to M9
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+
+# The first pass stops the router after its first iteration, so that a
+# routed database exists for the sign-off run, markers and all.
+ROUTE_END_ITERATION = 1
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (run R07) still open, so that the sign-off run

@@ -2,7 +2,7 @@
 # final.tcl -- fill, final database, netlist and parasitics
 # ============================================================================
 
-set checkpoint $::env(OUT)/route.odb
+set checkpoint $::env(OUT)/eco.odb
 set corners    {SS FF}
 source $::env(SCRIPTS)/load.tcl
 source $::env(SCRIPTS)/checks.tcl

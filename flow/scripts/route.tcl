@@ -21,7 +21,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route \
+# A level may stop the router after a number of iterations and leave the
+# last markers to an ECO, since the late iterations spend most of the time
+# on a few of them.
+set route_options {}
+if {$::env(ROUTE_END_ITERATION) ne ""} {
+  lappend route_options -droute_end_iter $::env(ROUTE_END_ITERATION)
+}
+
+detailed_route {*}$route_options \
   -output_drc $reports/drc.rpt \
   -output_maze $reports/maze.log \
   -drc_report_iter_step 10 \
