@@ -329,11 +329,11 @@ build-final:
 	cmp $(TOP_OUT)/bumps.toml signoff/xrf_top.bumps.toml
 
 # The tile's run must stand in build/signoff/xrf_tile, where the top's
-# levels check looks for it.
+# levels check looks for it, so BUILD stays at its default here.
 signoff-levels: build-final
 	failed=0; \
-	signoff run -j $(CORES) signoff/xrf_tile.toml || failed=1; \
-	signoff run -j $(CORES) signoff/xrf_top.toml || failed=1; \
+	$(SIGNOFF) signoff/xrf_tile.toml --out $(REPORTS)/xrf_tile || failed=1; \
+	$(SIGNOFF) signoff/xrf_top.toml --out $(REPORTS)/xrf_top || failed=1; \
 	exit $$failed
 
 signoff: build-final

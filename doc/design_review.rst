@@ -167,9 +167,17 @@ tracks on average but 78% at its worst point, above the 70% of the fix,
 because the placer gathers the upper tiles' landing logic in the middle of
 the channel. That part of fault 5 is still open.
 
-Three items of the cover are not run yet. The power-grid runs and the summed
-IR script of fault 10 wait for the routed levels. The four-state reset
-simulation and the gate-level runs of faults 2 and 12 are not written, and
-neither is the structural check of fault 12, which is to show in the flat
-netlist that only the two settling flops behind each reset synchronizer
-drive synchronous resets and gate enables.
+The four-state reset simulation (``make reset-check``) and the structural
+check of fault 12 (``make reset-structure-check``) are written, and pass on
+the synthesized and placed netlists of both levels. The simulation runs a
+power-up, an exchange reset alone in idle with the gates closed, and a
+reset after a program written with unknown data, and finds no control
+output and no register with a reset unknown afterwards. The structure check
+shows that each synchronizer's first stage feeds only its second, and that
+every synchronous reset and every forced gate enable at the top comes from
+a settling flop. It also shows the one path by which the early reset of a
+read port reaches synchronous logic, which the specification's reset
+section now describes. Both fail on damaged copies. Neither has been run on
+the routed netlists yet. The tile's gate-level bench runs are in run record
+R09, and so is the tile's power-grid run. The top's power-grid run, and
+with it the summed IR script of fault 10, wait for the routed top.

@@ -24,6 +24,13 @@ R04     tile      27b5a22   cts            0         0           +20.8 SS,   -- 
 R05     both      a786c1d   mutants        --        --          --          --        --     --
 R06     tile      af8c0ce   global route   0         0           +14.9 SS,   0         --     --
                                                                  +8.4 FF
+R07     tile      ab73f93   GDS            0         0           +15.8 SS,   0         0      24,836, 3,704 um2
+                                                                 +8.6 FF
+R08     top       ab3cf5a   global route   -221.2    -4,220.5    -59.0 SS,   0         28,864 49,531, 6,870 um2
+                                                                 -76.0 FF                   (1st
+                                                                                            iter.)
+R09     tile      ab73f93   sign-off       0 (+29.3) 0           +8.6 FF     --        0      24,836, 3,704 um2
+                                PASS
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -34,5 +41,15 @@ The records:
 - R04 Tile clock tree and top placement (``r04_top_place.rst``)
 - R05 Mutant checks (``r05_mutants.rst``)
 - R06 First tile routing (``r06_tile_route.rst``)
+- R07 Tile detailed routing and GDS (``r07_tile_route.rst``)
+- R08 First clock tree and routing of the top (``r08_top_cts.rst``)
+- R09 First full sign-off run of the tile (``r09_tile_signoff.rst``)
+
+The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
+a786c1d). Timing in R07 comes from the flow's extraction with the
+platform's RCX rules, and in R09 from the sign-off command's own.
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main
+figures of the last recorded run of each level, which later runs are
+compared with.

@@ -2,9 +2,9 @@
 .. r08_top_cts.rst -- first clock tree of the block top
 .. ===========================================================================
 
-===================================
-R08 First clock tree of the top
-===================================
+==============================================
+R08 First clock tree and routing of the top
+==============================================
 
 The top was placed against the tile's clock-tree views (the tile's routed
 views did not exist yet) and given its first clock tree with
@@ -82,3 +82,40 @@ shrink by half at FF. At FF the tile clock pins therefore arrive about
 outputs reach those registers early. The fix is a tree balanced without
 long delay chains (an own trunk to the tile pins and the gated branches,
 then ``clock_tree_synthesis -clk_nets`` below it), which is open.
+
+Routing
+=======
+
+Global routing ended with no overflow and 11% of the tracks in use, with
+setup -221.2 ps (the same root-gate path) and hold -59.0 ps at SS and
+-76.0 ps at FF after repair. Hold repair stopped at 241 more buffers
+(RSZ-0064): the remaining misses have no setup slack to give at SS.
+
+A second global route with the tile's reserve (M2 0.65, M3 0.45, M4 0.2)
+was stopped in its repair, at -395 ps on ``u_tile1/bus_valid`` with a TNS
+of -100.9 ns. The bus nets run from the die edge straight to the tile pins
+and are kept from buffering, and the reserve had sent them round. The top
+keeps the full track capacity.
+
+The first detailed iteration took 94 minutes on five threads and ended with
+28,864 markers, most of them on M2, where the standard cells sit:
+
+==============  ======  =====  =====  =====
+Marker          M2      M3     M4     others
+==============  ======  =====  =====  =====
+End-of-line     8,835   1,723  2,176  307
+keep-out
+Short           4,444   891    1,259  717
+Spacing         798     1,243  1,042  216
+Recheck         2,262   1,410  443    177
+Cut spacing     --      477    284    160
+==============  ======  =====  =====  =====
+
+The router's setting counted iterations from 0, so it went on to a second
+iteration, which had not ended when the session's time for runs was up.
+The top therefore has no routed database, GDS or sign-off run yet. Global
+use is low, so the markers come from local crowding on M2: the 5,841 hold
+buffers and the landing logic sit in the channels under the tiles, where
+the bank and tile pins also need M2 to M4. Fewer hold buffers, through the
+tree fix above, are the first remedy, and a placement density limit in the
+channels the second.

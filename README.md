@@ -8,7 +8,7 @@ their match program names. The block top (`xrf_top`) holds the exchange
 cycle counter, an 8x8 write crossbar and eight 256x128 landing banks, two
 read ports for the compute phase and an AHB-Lite configuration slave.
 
-![Placed filter tile, run R02](runs/images/xrf_tile_place.png)
+![Routed filter tile, run R07](runs/images/xrf_tile_final.png)
 
 The specification is in `doc/`: *Dingo-XRF block specification*
 (structure, clocks, timing plan, floorplan, power and test),
@@ -18,44 +18,61 @@ the integration notes.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-bench are complete at full size, and both levels are taken through
-placement. Clock trees, routing, GDS and the full sign-off runs are open.
+The design is **not signed off**. The RTL is frozen (see below). The filter
+tile is routed to GDS with no router marker, and its full sign-off run
+ends in SIGNOFF PASS (record R09). The top has its clock tree and global route, but its detailed
+routing has not converged, so it has no GDS and no full sign-off run yet
+(record R08). Every known miss is listed in `signoff/pending`.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
-figure. Timing before sign-off uses the flow's own parasitic estimates.
+figure. Figures from the flow use its own parasitics: placement estimates
+before routing, and extraction with the platform's RCX rules after it.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +139.9 ps placed, ideal clocks; +58.4 ps after the clock tree | R02 6dc6fc4; R04 27b5a22 |
-| Setup at SS with OCV, top | slack >= 0 | +45.2 ps placed, ideal clocks | R04 5beca2d |
-| Hold at SS and FF | slack >= 0 | tile after the clock tree +20.8 ps SS, +8.9 ps FF; top not run | R04 27b5a22 |
-| Setup and hold with extracted parasitics (sign-off) | slack >= 0 | not run | |
-| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; `signoff --early` sdc check passes | CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% tile, 0.0% top | R04 |
+| Setup at SS with OCV, tile | slack >= 0 | +29.3 ps, sign-off on the routed tile (SIGNOFF PASS) | R09 ab73f93 |
+| Hold at SS and FF, tile | slack >= 0 | +15.8 ps SS, +8.6 ps FF, sign-off | R09 ab73f93 |
+| Setup at SS with OCV, top | slack >= 0 | -221.2 ps at global route (block-root gate enable) | R08 ab3cf5a |
+| Hold at SS and FF, top | slack >= 0 | -59.0 ps SS, -76.0 ps FF at global route | R08 ab3cf5a |
+| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; sign-off sdc check passes | R09; CI, every commit |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.2% top after the clock tree | R07; R08 |
 | Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
 | Channels between tiles | at most 12 um | 6.048 um | R04 5beca2d |
-| Static IR drop at 1.25 x full load | at most 3% per rail | not run | |
-| Idle and partial-load power | at most 15% and 40% of full load | not run | |
+| Static IR drop at 1.25 x full load | at most 3% per rail | tile alone 0.339% at full load (limit 0.5%); the top's and the sum are not run | R09 ab73f93 |
+| Idle and partial-load power | at most 15% and 40% of full load | not run (needs the routed top) | |
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d |
-| Cells per tile | 22,000 (estimate) | 22,034 placed, 24,784 after the clock tree | R02 6dc6fc4; R04 27b5a22 |
-| Cells at the top | 17,000 (estimate) | 42,090 placed | R04 5beca2d |
+| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07 |
+| Cells at the top | 17,000 (estimate) | 49,531 at global route, of them 12,494 buffers | R08 ab3cf5a |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d |
+| Coverage | 90% of lines and branches | top 100% lines, 98.6% branches; tile 100% and 100% | CI, ab73f93 |
 
 What is closed: the specification, interface and review table; the RTL of
-both levels at full size with `ENTRIES` = 31; the reference model, the
-generated cases and the twelve-run bench, which passes with the mutant check
-in CI; constraints of both modes at both levels; the flow through placement
-with scan chains stitched by location, and the tile's clock tree; the
-floorplan, scan and shift-simulation checks.
+both levels at full size with `ENTRIES` = 31, frozen; the reference model,
+the generated cases and the twelve-run bench, which passes with the mutant
+and coverage checks in CI; constraints of both modes at both levels; scan
+chains stitched by location and their shift simulation; the tile from
+synthesis to GDS; the project's own scripts (four-state reset simulation and
+reset structure check, flat timing across the hierarchy, SLVT share and
+channel widths, summed IR drop, idle and partial-load power ratios), each
+seen to fail on a damaged input.
 
-What is open: routing, GDS and views of the tile and the top, the sign-off
-runs in full, the four-state reset simulation, flat timing across the
-hierarchy, the SLVT, IR and power-ratio scripts, coverage, and the cell
-count of the top, which is about 2.5 times the specification's estimate
-because of the crossbar's pipeline registers (run record R04).
+What is open: the top's clock tree, whose delay chains leave 240 to 330 ps
+of corner-dependent skew between the tiles and the registers under the
+block-root gate and thousands of hold misses; the block-root gate's enable
+path (-221 ps); the top's detailed routing, GDS and sign-off run; the
+scripts that need the routed top (flat timing, summed IR, power ratios,
+the reset simulation on the routed netlists); and `make signoff` from a
+clean checkout, which has not been run.
+
+### RTL freeze
+
+The RTL was frozen at commit ab3cf5a, whose RTL and bench are those of
+commit a786c1d. Later RTL changes need a reason from a report, a review or
+a failing test. The first candidate is the block-root gate's enable, which
+record R08 shows cannot close with a combinational enable under the tree's
+present depth.
 
 ## Tools
 
@@ -71,23 +88,39 @@ The test command, which CI runs, is
     make test
 
 It checks the reference model and the generated cases, runs
-`signoff run --only lock,design,bench,mutants` at both levels, takes the tile
-through placement and the top through synthesis, runs `signoff run --early`
-on both levels, and holds the placed tile to the floorplan and scan targets
-with `checks/floorplan.tcl`, which is also shown failing on a damaged copy.
+`signoff run --only lock,design,bench,coverage` and `--only mutants` at both
+levels, takes the tile through placement and the top through synthesis,
+runs `signoff run --early` on both levels, holds the placed tile to the
+floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
+on a damaged copy), and shifts a pattern through every tile scan chain.
+
+The full build and sign-off run outside CI, since they take hours:
+
+| Command | What it does |
+| --- | --- |
+| `make build-final` | both levels from synthesis to the final database, GDS and views, on `FLOW_THREADS` (8) threads |
+| `make signoff` | `build-final`, then `signoff run` on the tile and the top, the power runs of the idle and partial loads, and the project's own scripts |
+| `make reset-check`, `reset-structure-check` | four-state reset simulation in Icarus, and the reset synchronizers' structure in the top netlist |
+| `make flat-timing` | both levels' final netlists and parasitics linked flat in OpenSTA, each corner and mode in a session of its own |
+| `make targets` | SLVT share, channel widths, summed IR drop at 1.25 times full load, idle and partial-load power ratios |
+| `make top-scan-check` | shift simulation of every top chain |
+
+Each of these has a `-damaged` target (for the scan and reset checks, a
+damaged copy within the target) that must fail. `make signoff` has not
+been run from a clean checkout yet.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level bench, and `tb/pending` for bench misses |
+| `tb/` | top-level bench |
 | `model/` | Python reference model |
 | `tests/cases/` | generated test inputs and expected results, with their generator |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, driven by `flow/Makefile` |
 | `checks/` | the project's own checks of targets that `signoff` does not measure |
-| `signoff/` | sign-off configuration, the locked limits and `signoff/pending` |
+| `signoff/` | sign-off configuration, the locked limits, the generated bump list and `signoff/pending`, the list of open items |
 | `designs/` | design description of the hardened tile |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records, pictures and report excerpts |
