@@ -111,8 +111,9 @@ Recheck         2,262   1,410  443    177
 Cut spacing     --      477    284    160
 ==============  ======  =====  =====  =====
 
-The router's setting counted iterations from 0, so it went on to a second
-iteration, which had not ended when the session's time for runs was up.
+The router counts its iterations from 0, so the setting of 1 let it go on
+to a second iteration. That one could not end in the time left, and was
+stopped to give the tile's sign-off run the machine.
 The top therefore has no routed database, GDS or sign-off run yet. Global
 use is low, so the markers come from local crowding on M2: the 5,841 hold
 buffers and the landing logic sit in the channels under the tiles, where

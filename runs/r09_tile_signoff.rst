@@ -55,5 +55,18 @@ The four-state reset simulation was also run with the routed tile's netlist
 under the synthesized top (``make reset-check``), and found no unknown
 control output or reset register.
 
-The idle and partial-load power runs of the tile were started after this
-run, for the block's power ratios, which also need the routed top.
+The tile's power check was then run on the idle and partial-load bench
+runs, each over the window that the run prints (``--only power`` with
+``-D power_run=...``), at TT:
+
+==============  ==============  =====================  ===============
+Workload        Window          Tile 0 power           Of full load
+==============  ==============  =====================  ===============
+Full load       460 to 1660 ns  4.849 mW               100%
+Partial load    196 to 1396 ns  4.850 mW (bus 0 kept)  100%
+Idle            961 to 2961 ns  0.028 mW               0.6%
+==============  ==============  =====================  ===============
+
+In the partial-load run buses 0 and 5 are kept, so tile 0 works as at full
+load while six tiles idle. The block's ratios also need the top's own
+cells on the three workloads, which wait for the routed top.
