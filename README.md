@@ -20,9 +20,10 @@ the integration notes.
 
 The design is **not signed off**. The RTL is frozen (see below). The filter
 tile is routed to GDS with no router marker, and its full sign-off run
-ends in SIGNOFF PASS (record R09). The top has its clock tree and global route, but its detailed
-routing has not converged, so it has no GDS and no full sign-off run yet
-(record R08). Every known miss is listed in `signoff/pending`.
+ends in SIGNOFF PASS (record R09). The top has its clock tree and global
+route, but its detailed routing has not converged, so it has no GDS and no
+full sign-off run yet (record R08). Every known miss is listed in
+`signoff/pending`.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
@@ -56,7 +57,9 @@ chains stitched by location and their shift simulation; the tile from
 synthesis to GDS; the project's own scripts (four-state reset simulation and
 reset structure check, flat timing across the hierarchy, SLVT share and
 channel widths, summed IR drop, idle and partial-load power ratios), each
-seen to fail on a damaged input.
+seen to fail on a damaged input. The flat timing and target scripts were
+seen to fail on damaged copies of placed databases and of crafted reports,
+since no routed top exists yet to run them on.
 
 What is open: the top's clock tree, whose delay chains leave 240 to 330 ps
 of corner-dependent skew between the tiles and the registers under the
