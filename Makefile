@@ -48,11 +48,11 @@ tile-place:
 	$(MAKE) -C flow LEVEL=xrf_tile BUILD=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=place place views image
 
 top-synth:
-	$(MAKE) -C flow LEVEL=xrf_top BUILD=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) synth
+	$(MAKE) -C flow LEVEL=xrf_top BUILD=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) TILE_VIEW_SOURCE=place synth
 
 early: tile-place top-synth
 	$(SIGNOFF) signoff/xrf_tile.toml --early $(BUILD)/xrf_tile/place.odb --out $(BUILD)/signoff/xrf_tile.early
-	$(SIGNOFF) signoff/xrf_top.toml --early $(BUILD)/xrf_top/synth.v --out $(BUILD)/signoff/xrf_top.early
+	$(SIGNOFF) signoff/xrf_top.toml --early $(BUILD)/xrf_top/synth.v -D tile_views=place --out $(BUILD)/signoff/xrf_top.early
 
 # The floorplan and scan targets, then the same check on damaged copies,
 # which must fail on the rules that the damage breaks.
@@ -117,7 +117,7 @@ NETLIST_TOP    ?= $(TOP_OUT)/synth.v
 NETLIST_TILE   ?= $(TILE_OUT)/synth.v
 RESET_BUILDS    = $(if $(filter $(TOP_OUT)/synth.v,$(abspath $(NETLIST_TOP))),tile-place top-synth)
 RESET_SIM       = RESET_NETLIST_TILE=$(abspath $(NETLIST_TILE)) tclsh checks/reset_sim.tcl
-RESET_STRUCTURE = STRUCTURE_TILE_VIEWS=$(TILE_OUT)/views $(OPENROAD) checks/reset_structure.tcl
+RESET_STRUCTURE = STRUCTURE_TILE_VIEWS=$(TILE_OUT)/views/$(if $(RESET_BUILDS),place,final) $(OPENROAD) checks/reset_structure.tcl
 
 .PHONY: reset-check reset-check-damaged reset-structure-check
 

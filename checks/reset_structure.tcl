@@ -35,7 +35,7 @@ proc setting {name default} {
 # ----------------------------------------------------------------------------
 
 set netlist  [need_file [setting STRUCTURE_NETLIST build/xrf_top/synth.v]]
-set views    [setting STRUCTURE_TILE_VIEWS build/xrf_tile/views]
+set views    [setting STRUCTURE_TILE_VIEWS build/xrf_tile/views/final]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 
 source [need_file $platform/liberty_suppressions.tcl]

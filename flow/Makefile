@@ -320,18 +320,21 @@ $(OUT)/final.gds: $(OUT)/final.def $(OUT)/klayout.lyt $(MACRO_GDS)
 # ----------------------------------------------------------------------------
 
 VIEW_CORNERS = SS TT FF
-VIEWS        = $(OUT)/views/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(c).lib)
+VIEW_DIR     = $(OUT)/views/$(VIEW_SOURCE)
+VIEWS        = $(VIEW_DIR)/$(DESIGN).lef $(foreach c,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(c).lib)
 VIEW_INPUTS  = $(OUT)/$(VIEW_SOURCE).odb $(SDC_VIEWS) $(addprefix $(SCRIPTS)/,load.tcl views.tcl)
 
-$(OUT)/views.key: FORCE | $(OUT)/$(VIEW_SOURCE).odb
+# The views of each source stage have a folder of their own, so that the
+# placed views of the early checks never stand in for the routed ones.
+$(OUT)/views_$(VIEW_SOURCE).key: FORCE | $(OUT)/$(VIEW_SOURCE).odb
 	$(call write_key,$(VIEW_INPUTS),$(VIEW_KEY_VARS))
 
 # Each corner is written in a session of its own, because with several
 # corners loaded every view would get the slow clock-to-output.
-$(OUT)/views/$(DESIGN)_%.lib: $(OUT)/views.key
-	$(call run_stage,views_$*,env VIEW_CORNER=$* VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DB=$(OUT)/$(VIEW_SOURCE).odb $(OPENROAD) $(SCRIPTS)/views.tcl)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(OUT)/views_$(VIEW_SOURCE).key
+	$(call run_stage,views_$(VIEW_SOURCE)_$*,env VIEW_CORNER=$* VIEW_SOURCE=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(OUT)/$(VIEW_SOURCE).odb $(OPENROAD) $(SCRIPTS)/views.tcl)
 
-$(OUT)/views/$(DESIGN).lef: $(OUT)/views/$(DESIGN)_SS.lib
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_SS.lib
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -36,9 +36,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "xrf_tile"
-lef  = "build/xrf_tile/views/xrf_tile.lef"
+lef  = "build/xrf_tile/views/$tile_views/xrf_tile.lef"
 gds  = "build/xrf_tile/final.gds"
-lib  = { slow = "build/xrf_tile/views/xrf_tile_SS.lib", typical = "build/xrf_tile/views/xrf_tile_TT.lib", fast = "build/xrf_tile/views/xrf_tile_FF.lib" }
+lib  = { slow = "build/xrf_tile/views/$tile_views/xrf_tile_SS.lib", typical = "build/xrf_tile/views/$tile_views/xrf_tile_TT.lib", fast = "build/xrf_tile/views/$tile_views/xrf_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Power
@@ -50,7 +50,9 @@ lib  = { slow = "build/xrf_tile/views/xrf_tile_SS.lib", typical = "build/xrf_til
 # top's power grid script generates.
 # The idle and partial-load runs of the power ratios name their bench run
 # and window with -D.
+# The routed tile's views, or the placed tile's for the early check
 [vars]
+tile_views = "final"
 power_run  = "workload"
 power_from = "full_load_start_ns"
 power_to   = "full_load_end_ns"

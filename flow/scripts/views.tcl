@@ -25,7 +25,7 @@ if {$::env(VIEW_SOURCE) ni {floorplan place}} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-set views $::env(OUT)/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN)_$corners -cell_name $::env(DESIGN) \
   $views/$::env(DESIGN)_$corners.lib
