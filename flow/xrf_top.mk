@@ -14,9 +14,11 @@ SDC_VIEWS      = $(SDC_FUNC)
 # Macros
 # ----------------------------------------------------------------------------
 
-# The tile is the placed partition's abstract and timing views. The banks
-# have one typical Liberty view, which serves every corner.
-TILE_VIEWS     = $(BUILD_DIR)/xrf_tile/views
+# The tile is the routed partition's abstract and timing views, or the
+# placed one's for the early checks. The banks have one typical Liberty view,
+# which serves every corner.
+TILE_VIEW_SOURCE ?= final
+TILE_VIEWS     = $(BUILD_DIR)/xrf_tile/views/$(TILE_VIEW_SOURCE)
 BANK_LEF       = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 BANK_LIB       = $(LIB_DIR)/fakeram_256x128.lib
 
@@ -86,13 +88,23 @@ CTS_DELAY_DERATE = 0.75
 
 # Each bank clock pin joins the tree 60 ps ahead of its write registers, so
 # that the bank's 50 ps hold is met at its 138 inputs without hold buffers.
+# The pin buffer and its wire took 70 to 79 ps in run R08, and delay
+# buffers make up the rest.
 BANK_CELL        = fakeram_256x128
 BANK_CLOCK_PIN   = clk
 BANK_CLOCK_LEAD  = 60
 BANK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-BANK_BUFFER_PS   = 25
+BANK_BUFFER_PS   = 75
 BANK_CLOCK_RADIUS = 60
+CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CLOCK_DELAY_PS   = 22
 CLOCK_WIRE_PS_PER_UM = 0.3
+
+# The cone of each clock gate's enable that is searched for inputs on a
+# buffer tree, in cells from the gate, and the loads that make a tree
+ENABLE_CONE_DEPTH  = 3
+ENABLE_TREE_LOADS  = 16
+ENABLE_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 
 # Register groups whose mean clock arrival is reported after the tree
 CLOCK_GROUPS   = always-on "u_phase.* u_exch_reset_hold.* g_link*tile_*" \
@@ -103,7 +115,9 @@ CLOCK_GROUPS   = always-on "u_phase.* u_exch_reset_hold.* g_link*tile_*" \
                  status "u_status.*"
 
 CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CTS_DELAY_DERATE BANK_CELL BANK_CLOCK_PIN \
-                 BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS BANK_CLOCK_RADIUS CLOCK_WIRE_PS_PER_UM \
+                 BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS BANK_CLOCK_RADIUS CLOCK_DELAY_BUFFER \
+                 CLOCK_DELAY_PS CLOCK_WIRE_PS_PER_UM ENABLE_CONE_DEPTH ENABLE_TREE_LOADS \
+                 ENABLE_BRANCH_BUFFER \
                  CLOCK_GROUPS
 
 # ----------------------------------------------------------------------------
