@@ -169,7 +169,13 @@ its timing is given in section 5.3.
 
 The top-level tree drives the clock pin of each tile early by the insertion
 delay of the tile, so the registers of both levels are clocked at one mean
-arrival. The bank clock pins are taken off the tree while it is built. Each
+arrival. Below the block-root gate, a trunk buffer feeds one buffer in each
+eighth of the spine, and each of those feeds a tap in the upper and one in
+the lower channel, which keeps the tree below the gate shallow for the
+gate's enable path. Every branch that starts at a clock gate, a register
+tree root or a tap is padded with delay buffers to the latest branch's
+mean arrival, and each tile clock pin comes the tile's mean insertion delay
+plus 30 ps ahead of it. The bank clock pins are taken off the tree while it is built. Each
 then gets a buffer of its own at the pin, fed from the tree net below the
 block-root gate that puts the pin about 60 ps ahead of the bank's write
 registers, as given in section 5.4.

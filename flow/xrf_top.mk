@@ -80,11 +80,21 @@ FINAL_VARS     = FALSE_PATH_ENDPOINTS
 
 CTS_SCRIPT     = $(LEVEL_DIR)/cts.tcl
 ROOT_GATE      = u_root_gate.u_cell
+CLOCK_PORTS    = exch_clk fab_clk
 
-# At the full derate the builder's delay buffers put the always-on registers
-# 145 ps and the ungated registers under the root gate 53 ps after the gated
-# ones, and the tile clock pins about 60 ps late (run R07).
-CTS_DELAY_DERATE = 0.75
+# Below the block-root gate, a trunk buffer feeds one column buffer in each
+# eighth of the spine, and each of those a tap in either channel (run R11).
+TRUNK_COLUMNS  = 8
+TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
+TAP_BUFFER     = BUFx12f_ASAP7_75t_L
+
+# The branches are padded with delay buffers to the latest one. The tile
+# clock pins come that much ahead of it, plus a margin that keeps the tiles'
+# bus registers before the top's, since the bus nets take no hold buffers.
+TILE_CELL        = xrf_tile
+TILE_CLOCK_MARGIN = 30
+CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+CLOCK_DELAY_PS   = 34
 
 # Each bank clock pin joins the tree 60 ps ahead of its write registers, so
 # that the bank's 50 ps hold is met at its 138 inputs without hold buffers.
@@ -96,8 +106,6 @@ BANK_CLOCK_LEAD  = 60
 BANK_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 BANK_BUFFER_PS   = 75
 BANK_CLOCK_RADIUS = 60
-CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-CLOCK_DELAY_PS   = 22
 CLOCK_WIRE_PS_PER_UM = 0.3
 
 # The cone of each clock gate's enable that is searched for inputs on a
@@ -114,11 +122,11 @@ CLOCK_GROUPS   = always-on "u_phase.* u_exch_reset_hold.* g_link*tile_*" \
                  receive "u_receive.*" \
                  status "u_status.*"
 
-CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CTS_DELAY_DERATE BANK_CELL BANK_CLOCK_PIN \
-                 BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS BANK_CLOCK_RADIUS CLOCK_DELAY_BUFFER \
-                 CLOCK_DELAY_PS CLOCK_WIRE_PS_PER_UM ENABLE_CONE_DEPTH ENABLE_TREE_LOADS \
-                 ENABLE_BRANCH_BUFFER \
-                 CLOCK_GROUPS
+CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CLOCK_PORTS TRUNK_COLUMNS TRUNK_BUFFER \
+                 TAP_BUFFER TILE_CELL TILE_CLOCK_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_PS \
+                 BANK_CELL BANK_CLOCK_PIN BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS \
+                 BANK_CLOCK_RADIUS CLOCK_WIRE_PS_PER_UM ENABLE_CONE_DEPTH ENABLE_TREE_LOADS \
+                 ENABLE_BRANCH_BUFFER CLOCK_GROUPS
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -128,11 +136,12 @@ CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CTS_DELAY_DERATE BANK
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
-# The first pass stops the router after its first iteration, so that a
-# routed database exists for the sign-off run, markers and all.
-ROUTE_END_ITERATION = 1
+# The first pass stops the router after three iterations (it counts from
+# 0), so that a routed database exists for the sign-off run, markers and
+# all. The first iteration took 94 minutes on five threads in run R08.
+ROUTE_END_ITERATION = 2
 
 # The first pass routes with the block-root gate's enable path and the hold
-# misses that the tree leaves (run R07) still open, so that the sign-off run
-# sees the whole layout.
+# misses that the tree leaves (runs R08 and R10) still open, so that the
+# sign-off run sees the whole layout.
 ROUTE_WNS_LIMIT = -300

@@ -24,9 +24,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The tree builder would put the banks on a macro tree of their own and
 # balance it to the registers. They join the register tree after it is
-# built instead, at a point ahead of their write registers. The tile clock
-# pins stay on the tree, which drives them early by the insertion delay in
-# the tile's view.
+# built instead, at a point ahead of their write registers.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(BANK_CELL)} {
@@ -38,19 +36,149 @@ foreach inst [$block getInsts] {
 utl::info FLW 120 "[llength $banks] bank clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Trunk below the block-root gate
+# ----------------------------------------------------------------------------
+
+# The gate's enable is launched at the full insertion delay and captured at
+# the gate, so the tree below the gate must be shallow. The builder's own
+# tree there was 465 to 700 ps deep (run R10). Below the gate, a trunk
+# buffer feeds one buffer in each column of the spine, and each of those a
+# tap in the upper and one in the lower channel. Every sink of the gate
+# moves to its nearest tap, and the builder builds the trees below the taps.
+set gate     [$block findInst $::env(ROOT_GATE)]
+set pin_box  [[lindex [[$block findBTerm $::env(CLOCK_PORT)] getBPins] 0] getBBox]
+set entry_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set spine    [[lindex [$block getRows] 0] getBBox]
+set spine    [list [$spine xMin] [$spine yMin] [$spine xMax] [$spine yMax]]
+foreach row [$block getRows] {
+  set box   [$row getBBox]
+  set spine [list [expr {min([lindex $spine 0], [$box xMin])}] [expr {min([lindex $spine 1], [$box yMin])}] \
+                  [expr {max([lindex $spine 2], [$box xMax])}] [expr {max([lindex $spine 3], [$box yMax])}]]
+}
+lassign $spine spine_x0 spine_y0 spine_x1 spine_y1
+set row_height [expr {[[[lindex [$block getRows] 0] getBBox] yMax] - [[[lindex [$block getRows] 0] getBBox] yMin]}]
+
+proc place_buffer {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc drive {buffer in_net out_net} {
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $out_net
+}
+
+# The gate and the trunk buffer go to the top of the spine under the clock pin.
+set gate_y [expr {$spine_y1 - 2 * $row_height}]
+$gate setLocation [expr {$entry_x - [[$gate getMaster] getWidth] / 2}] $gate_y
+$gate setPlacementStatus PLACED
+
+set gate_net  [[$gate findITerm GCLK] getNet]
+set sinks     [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set trunk_net [clock_net trunk_net]
+drive [place_buffer $::env(TRUNK_BUFFER) trunk_root $entry_x [expr {$gate_y - $row_height}]] $gate_net $trunk_net
+
+set columns $::env(TRUNK_COLUMNS)
+set middle  [expr {($spine_y0 + $spine_y1) / 2}]
+set channel [expr {($spine_y1 - $spine_y0) / 8}]
+set taps    {}
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {$spine_x0 + ($spine_x1 - $spine_x0) * (2 * $column + 1) / (2.0 * $columns)}]
+  set column_net [clock_net trunk_column_net_$column]
+  drive [place_buffer $::env(TRUNK_BUFFER) trunk_column_$column $x $middle] $trunk_net $column_net
+  foreach {side y} [list upper [expr {$spine_y1 - $channel}] lower [expr {$spine_y0 + $channel}]] {
+    set tap_net [clock_net trunk_tap_net_${column}_$side]
+    drive [place_buffer $::env(TAP_BUFFER) trunk_tap_${column}_$side $x $y] $column_net $tap_net
+    lappend taps [list $tap_net $x $y]
+  }
+}
+
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $tap_net
+      set nearest_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+}
+detailed_placement
+utl::info FLW 131 "[llength $sinks] sinks of the block-root gate on [llength $taps] taps"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# The builder balances the gated branches against the ungated ones with
-# delay buffers, which overshoot at full derate, see the level settings.
+# The builder builds every clock net but the trunk's. With a list of nets it
+# leaves the branches unbalanced, which is done below.
+proc clock_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match trunk_* [$inst getName]]} {
+      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[clock_nets [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+set tree_nets {}
+foreach port $::env(CLOCK_PORTS) {
+  foreach net [clock_nets [[$block findBTerm $port] getNet]] {
+    if {$net ne $gate_net && ![string match trunk_net* [$net getName]] && ![string match trunk_column_net* [$net getName]]} {
+      lappend tree_nets [$net getName]
+    }
+  }
+}
+
+# The net names go as one string, since a Tcl list would brace the names
+# that hold escaped brackets.
 clock_tree_synthesis \
+  -clk_nets  [join $tree_nets " "] \
   -buf_list  $::env(CTS_BUFFERS) \
   -root_buf  $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
-  -delay_buffer_derate $::env(CTS_DELAY_DERATE) \
   -dont_use_dummy_load \
   -repair_clock_nets
 detailed_placement
+
+# The builder's own delay buffers come out, since the branches are
+# balanced below.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [lmap pin [$out_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  incr removed
+}
+utl::info FLW 132 "$removed delay buffers of the builder removed"
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -155,6 +283,129 @@ proc tree_nets {net} {
     }
   }
   return $found
+}
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# A chain of buffers in front of a load pin, placed at the pin
+set pad_count 0
+proc insert_before {iterm count master} {
+  global pad_count
+  set box [$iterm getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set i 0} {$i < $count} {incr i} {
+    set net    [$iterm getNet]
+    set link   [clock_net clock_pad_net_$pad_count]
+    set buffer [place_buffer $master clock_pad_$pad_count $x $y]
+    $iterm disconnect
+    $iterm connect $link
+    drive $buffer $net $link
+    incr pad_count
+  }
+}
+
+# The branch of a flop starts at the first clock gate, register tree root
+# or tap above it. Returns the branch's entry pin and the clock port.
+proc branch_of {inst} {
+  set entry ""
+  set net   [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$driver eq ""} {
+      return [list $entry [[lindex [$net getBTerms] 0] getName]]
+    }
+    set name [$driver getName]
+    if {$entry eq ""} {
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set entry [$driver findITerm CLK]
+      } elseif {[string match clkbuf_regs_* $name] || [string match trunk_tap_* $name]} {
+        set entry [$driver findITerm A]
+      }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+
+# Mean arrival of each branch of the clock port's flops
+proc branch_means {port} {
+  set times [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [branch_of $inst] entry root
+    if {$entry eq "" || $root ne $port} {
+      continue
+    }
+    set time [arrival [get_pins [$inst getName]/CLK]]
+    if {$time ne ""} {
+      dict lappend times $entry $time
+    }
+  }
+  dict map {entry values} $times {mean $values}
+}
+
+# The tile's registers lead its clock pin by the mean of the earliest and
+# latest clock paths in its slow view.
+proc tile_insertion {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 126 "$lib has no $type"
+    }
+    lappend values $value
+  }
+  mean $values
+}
+
+set tile_lib   [lindex [lmap lib $::env(LIBS_SS) {expr {[string match */$::env(TILE_CELL)_SS.lib $lib] ? $lib : [continue]}}] 0]
+set tile_lead  [expr {[tile_insertion $tile_lib] + $::env(TILE_CLOCK_MARGIN)}]
+set tile_pins  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $::env(TILE_CELL) ? [$inst findITerm $::env(CLOCK_PORT)] : [continue]}}]
+
+# The target is the latest branch at the first pass. Each delay buffer
+# gives somewhat more than CLOCK_DELAY_PS once placed, so later passes make
+# up what is left.
+set target 0
+foreach pass {1 2 3} {
+  set means [branch_means $::env(CLOCK_PORT)]
+  set pins  [dict create]
+  foreach pin $tile_pins {
+    dict set pins $pin [arrival [get_pins [[$pin getInst] getName]/$::env(CLOCK_PORT)]]
+  }
+  if {$pass == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $means] \
+                  {*}[lmap time [dict values $pins] {expr {$time + $tile_lead}}]]
+  }
+  set added 0
+  dict for {entry time} $means {
+    set count [expr {int(round(($target - $time) / $::env(CLOCK_DELAY_PS)))}]
+    if {$count > 0} {
+      insert_before $entry $count $::env(CLOCK_DELAY_BUFFER)
+      incr added $count
+    }
+  }
+  dict for {pin time} $pins {
+    set count [expr {int(round(($target - $tile_lead - $time) / $::env(CLOCK_DELAY_PS)))}]
+    if {$count > 0} {
+      insert_before $pin $count $::env(CLOCK_DELAY_BUFFER)
+      incr added $count
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 133 [format "balance pass %d: %d branches to %.1f ps, tiles %.1f ps ahead, %d delay buffers" \
+                       $pass [dict size $means] $target $tile_lead $added]
 }
 
 # ----------------------------------------------------------------------------
