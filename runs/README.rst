@@ -31,6 +31,11 @@ R08     top       ab3cf5a   global route   -221.2    -4,220.5    -59.0 SS,   0  
                                                                                             iter.)
 R09     tile      ab73f93   sign-off       0 (+29.3) 0           +8.6 FF     --        0      24,836, 3,704 um2
                                 PASS
+R10     top       ddb1148   global route   -186.5    -12,541.1   -107.0 SS,  0         29,377 49,274, 6,849 um2
+                                                                 -81.5 FF                   (1st
+                                                                                            iter.)
+R11     top       20b6fb6   global route   -79.5     -310.0      +2.7 SS,    0         --     50,146, 6,929 um2
+                                                                 -18.9 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -44,6 +49,8 @@ The records:
 - R07 Tile detailed routing and GDS (``r07_tile_route.rst``)
 - R08 First clock tree and routing of the top (``r08_top_cts.rst``)
 - R09 First full sign-off run of the tile (``r09_tile_signoff.rst``)
+- R10 Top rebuilt on the routed tile's views (``r10_top_rebuild.rst``)
+- R11 Top clock tree with a trunk below the block-root gate (``r11_top_trunk.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the
