@@ -36,6 +36,8 @@ R10     top       ddb1148   global route   -186.5    -12,541.1   -107.0 SS,  0  
                                                                                             iter.)
 R11     top       20b6fb6   global route   -79.5     -310.0      +2.7 SS,    0         --     50,146, 6,929 um2
                                                                  -18.9 FF
+R12     top       20b6fb6   GDS, sign-off  -102.1    -193.7      -8.5 SS,    --        6,102  50,146, 6,929 um2
+                                (part)                           -19.1 FF                   (router)
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -51,10 +53,11 @@ The records:
 - R09 First full sign-off run of the tile (``r09_tile_signoff.rst``)
 - R10 Top rebuilt on the routed tile's views (``r10_top_rebuild.rst``)
 - R11 Top clock tree with a trunk below the block-root gate (``r11_top_trunk.rst``)
+- R12 First routed top, GDS and sign-off run (``r12_top_route.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the
-platform's RCX rules, and in R09 from the sign-off command's own.
+platform's RCX rules, and in R09 and R12 from the sign-off command's own.
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main

@@ -20,9 +20,12 @@ the integration notes.
 
 The design is **not signed off**. The RTL is frozen (see below). The filter
 tile is routed to GDS with no router marker, and its full sign-off run
-ends in SIGNOFF PASS (record R09). The top has its clock tree and global
-route, but its detailed routing has not converged, so it has no GDS and no
-full sign-off run yet (record R08). Every known miss is listed in
+ends in SIGNOFF PASS (record R09). The top was rebuilt on the routed tile's
+views, given a clock tree with a trunk of its own below the block-root gate
+(record R11) and routed to GDS for the first time (record R12). Its router
+stopped after three iterations with 6,102 markers, and its timing after
+extraction misses setup by 102 ps on the block-root gate's enable and hold
+by 6 ps at SS and 19 ps at FF. Every known miss is listed in
 `signoff/pending`.
 
 The following table holds the specification's targets against what has
@@ -34,10 +37,10 @@ before routing, and extraction with the platform's RCX rules after it.
 | --- | --- | --- | --- |
 | Setup at SS with OCV, tile | slack >= 0 | +29.3 ps, sign-off on the routed tile (SIGNOFF PASS) | R09 ab73f93 |
 | Hold at SS and FF, tile | slack >= 0 | +15.8 ps SS, +8.6 ps FF, sign-off | R09 ab73f93 |
-| Setup at SS with OCV, top | slack >= 0 | -221.2 ps at global route (block-root gate enable) | R08 ab3cf5a |
-| Hold at SS and FF, top | slack >= 0 | -59.0 ps SS, -76.0 ps FF at global route | R08 ab3cf5a |
+| Setup at SS with OCV, top | slack >= 0 | -102.1 ps on the routed top, flow extraction (block-root gate enable) | R12 20b6fb6 |
+| Hold at SS and FF, top | slack >= 0 | -6.0 ps SS, -19.1 ps FF on the routed top, flow extraction | R12 20b6fb6 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; sign-off sdc check passes | R09; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.2% top after the clock tree | R07; R08 |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.1% routed top (58 cells) | R07; R12 |
 | Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
 | Channels between tiles | at most 12 um | 6.048 um | R04 5beca2d |
 | Static IR drop at 1.25 x full load | at most 3% per rail | tile alone 0.339% at full load (limit 0.5%); the top's and the sum are not run | R09 ab73f93 |
@@ -45,7 +48,7 @@ before routing, and extraction with the platform's RCX rules after it.
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07 |
-| Cells at the top | 17,000 (estimate) | 49,531 at global route, of them 12,494 buffers | R08 ab3cf5a |
+| Cells at the top | 17,000 (estimate) | 50,146 routed, 6,929 um2, of them 13,109 buffers | R12 20b6fb6 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d |
 | Coverage | 90% of lines and branches | top 100% lines, 98.6% branches; tile 100% and 100% | CI, ab73f93 |
 
@@ -53,29 +56,28 @@ What is closed: the specification, interface and review table; the RTL of
 both levels at full size with `ENTRIES` = 31, frozen; the reference model,
 the generated cases and the twelve-run bench, which passes with the mutant
 and coverage checks in CI; constraints of both modes at both levels; scan
-chains stitched by location and their shift simulation; the tile from
-synthesis to GDS; the project's own scripts (four-state reset simulation and
-reset structure check, flat timing across the hierarchy, SLVT share and
-channel widths, summed IR drop, idle and partial-load power ratios), each
-seen to fail on a damaged input. The flat timing and target scripts were
-seen to fail on damaged copies of placed databases and of crafted reports,
-since no routed top exists yet to run them on.
+chains stitched by location and their shift simulation, which passes on
+both levels' routed databases; the tile from synthesis to GDS and sign-off;
+the top from synthesis to GDS; the project's own scripts (four-state reset
+simulation, which passes on both routed netlists, reset structure check,
+flat timing across the hierarchy, SLVT share and channel widths, summed IR
+drop, idle and partial-load power ratios), each seen to fail on a damaged
+input.
 
-What is open: the top's clock tree, whose delay chains leave 240 to 330 ps
-of corner-dependent skew between the tiles and the registers under the
-block-root gate and thousands of hold misses; the block-root gate's enable
-path (-221 ps); the top's detailed routing, GDS and sign-off run; the
-scripts that need the routed top (flat timing, summed IR, power ratios,
-the reset simulation on the routed netlists); and `make signoff` from a
-clean checkout, which has not been run.
+What is open: the top's router markers; the enable paths of the block-root
+gate and of the tile link gates, which miss setup by up to 102 ps with the
+tree of record R11; the top's sign-off checks listed in `signoff/pending`;
+and `make signoff` from a clean checkout, which has not been run.
 
 ### RTL freeze
 
 The RTL was frozen at commit ab3cf5a, whose RTL and bench are those of
 commit a786c1d. Later RTL changes need a reason from a report, a review or
-a failing test. The first candidate is the block-root gate's enable, which
-record R08 shows cannot close with a combinational enable under the tree's
-present depth.
+a failing test. The first candidate is the enable of the block-root gate,
+which records R08 to R12 show cannot close as a combinational enable under
+the tree below the gate (about 545 ps deep with the trunk of R11); an
+enable register beside the gate, computed a cycle ahead as the tile-root
+enables are, would leave it most of the period.
 
 ## Tools
 
