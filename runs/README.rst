@@ -37,7 +37,7 @@ R10     top       ddb1148   global route   -186.5    -12,541.1   -107.0 SS,  0  
 R11     top       20b6fb6   global route   -79.5     -310.0      +2.7 SS,    0         --     50,146, 6,929 um2
                                                                  -18.9 FF
 R12     top       20b6fb6   GDS, sign-off  -102.1    -193.7      -8.5 SS,    --        6,102  50,146, 6,929 um2
-                                (part)                           -19.1 FF                   (router)
+                                (part)                           -19.1 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
