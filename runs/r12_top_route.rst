@@ -67,6 +67,16 @@ Own scripts on the routed databases
   damaged copy.
 - Scan shift simulation of the top's 40 chains on the final databases
   (``make top-scan-check SCAN_STAGE=final``): every chain passes.
+- Flat timing (``make flat-timing``) on the sign-off run's netlists and
+  parasitics, 248,842 cells with every loaded net annotated. In functional
+  mode at SS, setup misses by 285.8 ps into the configuration address
+  register of tile 7 (TNS -2,116.9 ps), which the top's run, timed
+  through the tile's Liberty view, does not see; hold misses by 26.7 ps
+  into tile 0's bus capture registers. At FF, setup passes (+76.3 ps) and
+  hold misses by 27.6 ps into the bus capture registers and by 27.2 ps out
+  of tile 7 into its landing buffer. The tile-root enable paths pass at
+  both corners (setup +318.6 ps and hold +187.4 ps at worst). The shift
+  mode had not ended when the records were written.
 
 Sign-off run
 ============

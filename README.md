@@ -43,8 +43,8 @@ before routing, and extraction with the platform's RCX rules after it.
 | SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.1% routed top (58 cells) | R07; R12 |
 | Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
 | Channels between tiles | at most 12 um | 6.048 um | R04 5beca2d |
-| Static IR drop at 1.25 x full load | at most 3% per rail | tile alone 0.339% at full load (limit 0.5%); the top's and the sum are not run | R09 ab73f93 |
-| Idle and partial-load power | at most 15% and 40% of full load | not run (needs the routed top) | |
+| Static IR drop at 1.25 x full load | at most 3% per rail | tile alone 0.339% at full load (limit 0.5%); the top's run had not reported when this was written, so the sum is not run | R09 ab73f93; R12 |
+| Idle and partial-load power | at most 15% and 40% of full load | not run (needs the routed top's idle and partial-load power runs) | |
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07 |
