@@ -75,8 +75,10 @@ Own scripts on the routed databases
   into tile 0's bus capture registers. At FF, setup passes (+76.3 ps) and
   hold misses by 27.6 ps into the bus capture registers and by 27.2 ps out
   of tile 7 into its landing buffer. The tile-root enable paths pass at
-  both corners (setup +318.6 ps and hold +187.4 ps at worst). The shift
-  mode had not ended when the records were written.
+  both corners (setup +318.6 ps and hold +187.4 ps at worst). In shift
+  mode, hold misses by 132.7 ps at SS and 92.1 ps at FF at the scan input
+  of the tile link chains, as in the top's own run. The script ends in
+  FAIL.
 
 Sign-off run
 ============
