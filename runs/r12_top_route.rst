@@ -84,7 +84,11 @@ Sign-off run
 ============
 
 ``signoff run signoff/xrf_top.toml -j 12`` was started on the final
-database and GDS. These checks had reported when the records were written:
+database and GDS. After 45 minutes, when the records were written, the DRC
+deck had finished about half of its windows, and routing, ir, drc, clocks,
+sdc, constrained, exceptions, levels, goals, faults and record had not
+reported. The run ended with the session, so it has no verdict. These
+checks had reported:
 
 ===============  ========  ===============================================
 Check            Result    Figure or reason
@@ -93,8 +97,8 @@ lock, size,      pass
 design, bench,
 coverage,
 mutants
-structure,       pass      each row of these under ``signoff/pending``
-equiv, rtl,                is now removed
+structure,       pass      their rows under ``signoff/pending`` are
+equiv, rtl,                removed
 crossings,
 gatesim,
 placement,
