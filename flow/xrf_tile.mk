@@ -85,3 +85,7 @@ ROUTE_END_ITERATION = 6
 # The top is balanced to the routed tile's clock latency, so its views come
 # from the final database.
 VIEW_SOURCE    = final
+
+# Slew limit that the views give every pin of the tile: the cells' own
+VIEW_MAX_TRANSITION = 320
+VIEW_VARS      = VIEW_MAX_TRANSITION
