@@ -121,3 +121,43 @@ exchange reset synchronizer in shift mode, which the flow does not time
 either. The functional hold misses at SS are the exchange bus inputs of
 tiles 0 and 5, whose nets take no buffers, and at FF the kept-word row of
 tile 7 into its landing buffer.
+
+Second sign-off run on the same database
+========================================
+
+The checks that had not reported were run again on the same final database
+and GDS, with ``--only routing,ir,clocks,sdc,constrained,exceptions,levels,goals``
+and an output folder of their own. The DRC deck was left out, since it is
+most of the run's time. The run's databases were on a machine that was
+replaced before the next session, so only the figures below were kept.
+
+===============  ========  ===============================================
+Check            Result    Figure or reason
+===============  ========  ===============================================
+sdc,             pass
+constrained,
+exceptions
+levels           pass      its only finding was that nothing failed under
+                           the pending row ``xrf_top:levels``, which is
+                           removed
+goals            --        not judged: it reads the bench's figures, and
+                           the bench was not among the checks run
+clocks           open      port skew 52.1 ps at SS (limit 50 ps) on the
+                           bank capture registers of read port 0, 14 of
+                           318 figures over; clock slew 283 ps at TT on the
+                           clock enable register of link 4, 125 of 8,032
+                           clock pins over the limit
+ir               open      2.30% on VDD and 2.53% on VSS (limit 1.9%)
+routing          open      4 of its 33 items pass; the rest are the
+                           router's 6,102 markers
+===============  ========  ===============================================
+
+The clock pins over the slew limit are all registers on the free exchange
+clock: the tile links (35), the read ports (30), the banks' lower select
+registers (30), the phase unit (12), the receive unit (7) and the reset
+synchronizers and hold register (8). The tree builder clustered these
+sparse registers into leaf nets that run across the die: one BUFx12 leaf
+buffer drove 16 registers of link 4 and of read port 0, far apart. The
+worst drop lies in the rows just above the banks, at about y = 168.75 um,
+where the M5 straps stop at the banks' halo and the rows had none over
+them. Wire length was 824,060 um.
