@@ -200,7 +200,128 @@ for {set column 0} {$column < 3} {incr column} {
   remove_rows $x0 $bank_y $x1 $bank_top
 }
 
-# Rows stop 1.08 um from a bank's sides, so that no cell crowds its pin edge.
+# Rows stop 1.08 um from a bank's sides, so that no cell crowds its pin edge,
+# and 1.08 um from its top and bottom edges, where the grid's M5 straps stop
+# at the bank's halo: with 0.5 um there, the rows just above the banks had no
+# strap over them and dropped 16.1 mV at sign-off, against 6 mV around them
+# (run R12).
 set tap TAPCELL_ASAP7_75t_$::env(VT_TAG)
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $tap -endcap_master $tap \
-  -halo_width_x 1.08 -halo_width_y 0.5
+  -halo_width_x 1.08 -halo_width_y 1.08
+
+# ----------------------------------------------------------------------------
+# Seed: the block-root gate
+# ----------------------------------------------------------------------------
+
+# The block-root gate is fixed where the clock tree stage puts it, at the top
+# of the spine under the clock pin, so that placement puts its enable logic
+# beside it. The clock tree stage frees it again.
+
+# Placed cells of each row, as x intervals in database units
+proc row_intervals {row} {
+  set box [$row getBBox]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set ibox [$inst getBBox]
+    if {[$ibox yMin] < [$box yMax] && [$ibox yMax] > [$box yMin] &&
+        [$ibox xMin] < [$box xMax] && [$ibox xMax] > [$box xMin]} {
+      lappend found [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
+  return $found
+}
+
+# Rows whose lower edge lies in [y0, y1) and which span [x0, x1], lowest
+# first, each with its placed cells. Rows cut short by a bank's halo are left
+# out.
+proc window_rows {x0 y0 x1 y1} {
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [dbu $y0] || [$box yMin] >= [dbu $y1] ||
+        [$box xMin] > [dbu $x0] || [$box xMax] < [dbu $x1]} {
+      continue
+    }
+    lappend found [list [$box yMin] $row]
+  }
+  lmap pair [lsort -integer -index 0 $found] {
+    set row [lindex $pair 1]
+    list $row [row_intervals $row]
+  }
+}
+
+# Fixes an instance in a row at the first free site at or right of x, within
+# [x0, x1]. Returns the row's intervals with the instance added, or "" if the
+# row has no room there.
+proc seed_in_row {inst row intervals x x0 x1} {
+  set box   [$row getBBox]
+  set step  [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set lo    [expr {max([$box xMin], [dbu $x0])}]
+  set hi    [expr {min([$box xMax], [dbu $x1])}]
+  set x     [expr {max($lo, $x)}]
+  set x     [expr {[$box xMin] + (($x - [$box xMin] + $step - 1) / $step) * $step}]
+  while {$x + $width <= $hi} {
+    set clear 1
+    foreach interval $intervals {
+      lassign $interval a b
+      if {$x < $b && $x + $width > $a} {
+        set clear 0
+        set x [expr {[$box xMin] + (($b - [$box xMin] + $step - 1) / $step) * $step}]
+        break
+      }
+    }
+    if {$clear} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      return [concat $intervals [list [list $x [expr {$x + $width}]]]]
+    }
+  }
+  return ""
+}
+
+# Spreads instances over the rows of a window, a few to each row at even
+# steps across it.
+proc seed_window {insts x0 y0 x1 y1} {
+  set rows [window_rows $x0 $y0 $x1 $y1]
+  if {![llength $rows]} {
+    utl::error FLW 210 [format "no row in the seed window %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
+  }
+  set count   [llength $insts]
+  set per_row [expr {($count + [llength $rows] - 1) / [llength $rows]}]
+  set pitch   [expr {([dbu $x1] - [dbu $x0]) / double($per_row)}]
+  set index   0
+  foreach inst $insts {
+    set slot [expr {$index / [llength $rows]}]
+    set r    [expr {$index % [llength $rows]}]
+    lassign [lindex $rows $r] row intervals
+    set x    [expr {int([dbu $x0] + ($slot + 0.5) * $pitch)}]
+    set placed [seed_in_row $inst $row $intervals $x $x0 $x1]
+    if {$placed eq ""} {
+      set placed [seed_in_row $inst $row $intervals [dbu $x0] $x0 $x1]
+    }
+    if {$placed eq ""} {
+      set box [$row getBBox]
+      utl::error FLW 211 [format "no room for %s in the seed window %.1f to %.1f um, row %s from %.3f to %.3f um at %.3f um, %d rows, %d cells in the row" \
+        [$inst getName] $x0 $x1 [$row getName] [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]] \
+        [llength $rows] [llength $intervals]]
+    }
+    lset rows $r 1 $placed
+    incr index
+  }
+}
+
+set root_gate [$block findInst $::env(ROOT_GATE)]
+if {$root_gate eq "NULL"} {
+  utl::error FLW 214 "no block-root gate $::env(ROOT_GATE)"
+}
+set left_box  [[$block findInst u_tile1] getBBox]
+set right_box [[$block findInst u_tile2] getBBox]
+set gate_x    [microns [expr {([$left_box xMax] + [$right_box xMin]) / 2}]]
+set row_h     [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+seed_window [list $root_gate] [expr {$gate_x - 2}] [expr {$spine_top - 2 * $row_h}] \
+  [expr {$gate_x + 2}] [expr {$spine_top - $row_h}]
