@@ -98,6 +98,7 @@ ROUTE_WNS_LIMIT   ?= -20
 ROUTE_END_ITERATION ?=
 ECO_END_ITERATION ?= 10
 ECO_NET_LIMIT     ?= 200
+CTS_EXTRA_INPUTS  ?=
 FILL_CELLS        ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 
 SC_LEFS       := $(foreach vt,$(VT_LIST),$(call cell_lef,$(vt)))
@@ -233,7 +234,7 @@ congestion: $(OUT)/congestion.png
 # A level with its own tree names its own stage script.
 CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
 CTS_INPUTS  = $(OUT)/place.odb $(SDC_FUNC) \
-              $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl) $(CTS_SCRIPT)
+              $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl) $(CTS_SCRIPT) $(CTS_EXTRA_INPUTS)
 
 $(OUT)/cts.key: FORCE | $(OUT)/place.odb
 	$(call write_key,$(CTS_INPUTS),$(CTS_KEY_VARS))

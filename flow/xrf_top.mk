@@ -58,14 +58,17 @@ TAP_DISTANCE   = 25
 # functional mode, which check_setup lists as unconstrained.
 FALSE_PATH_ENDPOINTS = scan_out* u_tile*/scan_in* */SI
 
-FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS
+FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS ROOT_GATE
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-# The crossbar pulls its logic toward the middle of the upper channel, so the
-# density is kept low to spread it.
+# The crossbar pulls its logic toward the middle of the upper channel (runs
+# R04 to R12), so the density is kept low to spread it. Fixing each bank's
+# select registers at its bank column instead raised the overflow of the
+# placement's congestion check from 27 to 879 gcells and its wire length
+# by 19% (run R13).
 PLACE_DENSITY  = 0.40
 SLVT_LIMIT     = 32
 WNS_LIMIT      = -50
@@ -114,6 +117,24 @@ ENABLE_CONE_DEPTH  = 3
 ENABLE_TREE_LOADS  = 16
 ENABLE_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 
+# Leaf nets of the tree longer than this get a buffer at each group of
+# their registers (the tree stage's script says why).
+CLOCK_LEAF_SPAN   = 50
+CLOCK_LEAF_RADIUS = 25
+CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+
+# A clock gate's branch that is the latest and leads the next by more than
+# this gets its tree built again (the tree stage's script says why).
+LATE_BRANCH_GAP   = 25
+LATE_GROUP_RADIUS = 40
+LATE_LEAF_RADIUS  = 12
+
+# How far ahead of the balanced tree the free-clock registers of the
+# block-root gate's enable cone are clocked; zero leaves them on the tree.
+# No run has used a lead above zero yet, so that path of the tree stage's
+# script has not been exercised.
+EARLY_CONE_LEAD  = 0
+
 # Register groups whose mean clock arrival is reported after the tree
 CLOCK_GROUPS   = always-on "u_phase.* u_exch_reset_hold.* g_link*tile_*" \
                  bank-writes "g_bank*u_write.*" \
@@ -126,7 +147,11 @@ CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CLOCK_PORTS TRUNK_COL
                  TAP_BUFFER TILE_CELL TILE_CLOCK_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_PS \
                  BANK_CELL BANK_CLOCK_PIN BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS \
                  BANK_CLOCK_RADIUS CLOCK_WIRE_PS_PER_UM ENABLE_CONE_DEPTH ENABLE_TREE_LOADS \
-                 ENABLE_BRANCH_BUFFER CLOCK_GROUPS
+                 ENABLE_BRANCH_BUFFER CLOCK_GROUPS SDC_SHIFT EARLY_CONE_LEAD \
+                 CLOCK_LEAF_SPAN CLOCK_LEAF_RADIUS CLOCK_LEAF_BUFFER LATE_BRANCH_GAP LATE_GROUP_RADIUS LATE_LEAF_RADIUS
+
+# The tree stage repairs hold in scan shift too.
+CTS_EXTRA_INPUTS = $(SDC_SHIFT)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -136,10 +161,17 @@ CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CLOCK_PORTS TRUNK_COL
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
-# The first pass stops the router after three iterations (it counts from
-# 0), so that a routed database exists for the sign-off run, markers and
-# all. The first iteration took 94 minutes on five threads in run R08.
-ROUTE_END_ITERATION = 2
+# Run R12 left 6,102 markers after three iterations, 84% of them in the
+# middle of the upper channel and most of them end-of-line keep-outs and
+# shorts on M2 and M4 next to cell pins, as in the tile before it took these
+# adjustments (runs R06 and R07). Global routing leaves M2 to M4 that share
+# of their tracks for pin access and sends the rest up to M5 to M7.
+ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
+
+# The router stops after five iterations (it counts from 0), and the ECO
+# stage takes what is left. Iterations took 45, 50 and 31 minutes on twelve
+# threads in run R12.
+ROUTE_END_ITERATION = 4
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (runs R08 and R10) still open, so that the

@@ -15,12 +15,14 @@ estimate_parasitics -placement
 # Global route
 # ----------------------------------------------------------------------------
 
-# The platform's 25 % reduction of every layer, as the router of the flow
-# will see it. Congestion is allowed, so that the overflow is reported
-# instead of stopping the run.
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers 0.25
+# The layers and adjustments of the flow's global route stage, so that the
+# router sees the capacity that it will see there. Congestion is allowed,
+# so that the overflow is reported instead of stopping the run.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -allow_congestion -congestion_iterations 10 -verbose \
   -congestion_report_file $reports/overflow.rpt

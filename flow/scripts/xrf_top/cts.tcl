@@ -19,6 +19,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Seed freed
+# ----------------------------------------------------------------------------
+
+# The floorplan fixed the block-root gate under the clock pin for placement.
+# From here on it may be sized and moved like any other cell.
+set seed [$block findInst $::env(ROOT_GATE)]
+if {[$seed getPlacementStatus] eq "FIRM"} {
+  $seed setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
 # Banks off the tree
 # ----------------------------------------------------------------------------
 
@@ -34,6 +45,66 @@ foreach inst [$block getInsts] {
   [$inst findITerm $::env(BANK_CLOCK_PIN)] disconnect
 }
 utl::info FLW 120 "[llength $banks] bank clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Enable sources of the block-root gate off the tree
+# ----------------------------------------------------------------------------
+
+# The block-root gate sits at the root of the tree, so its enable is launched
+# at the full insertion delay and captured about 560 ps earlier (run R12).
+# With EARLY_CONE_LEAD above zero, the registers of the enable's cone that
+# run on the free exchange clock leave the tree here and join it after the
+# balance, that much ahead of the rest, by the same hookup as the banks.
+# Registers below a clock gate stay where they are, since their clock is
+# gated.
+proc cone_registers {iterm} {
+  set seen    [dict create]
+  set found   {}
+  set pending [list $iterm]
+  while {[llength $pending]} {
+    set pin     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net     [$pin getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend pending $input
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+set early_pins {}
+if {$::env(EARLY_CONE_LEAD) > 0} {
+  set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+  set root_gate [$block findInst $::env(ROOT_GATE)]
+  foreach inst [cone_registers [$root_gate findITerm ENA]] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] ne $port_net} {
+      continue
+    }
+    $clock_pin disconnect
+    lappend early_pins $clock_pin
+  }
+  utl::info FLW 135 "[llength $early_pins] enable sources of the block-root gate taken off the tree"
+}
 
 # ----------------------------------------------------------------------------
 # Trunk below the block-root gate
@@ -179,6 +250,116 @@ foreach inst [$block getInsts] {
   incr removed
 }
 utl::info FLW 132 "$removed delay buffers of the builder removed"
+
+# ----------------------------------------------------------------------------
+# Long leaf nets split
+# ----------------------------------------------------------------------------
+
+# The builder clusters sparse registers, such as the free exchange clock's
+# registers in the tile links and read ports, into leaf nets that run across
+# the die: in run R12 one leaf buffer drove 16 registers of link 4 and read
+# port 0, and 125 clock pins had edges of up to 283 ps at TT, against the
+# specification's 60 ps. A leaf net whose farthest register or clock gate
+# lies more than CLOCK_LEAF_SPAN from its driver gets a buffer at the middle
+# of each group of its registers within CLOCK_LEAF_RADIUS of one another, the
+# farthest group first. Every register of such a net then sits one buffer
+# lower, and the balance below makes up the difference between branches.
+proc pin_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Clock pins of the registers and clock gates on a net, as {iterm x y}
+proc leaf_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [regexp {^(SDF|DFF|ICG)} [$master getName]] &&
+        [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [list $iterm {*}[pin_xy $iterm]]
+    }
+  }
+  return $found
+}
+
+# Groups of loads: the load farthest from the driver and every load within
+# the radius of it, until none is left
+proc leaf_groups {loads x0 y0 radius} {
+  set groups {}
+  while {[llength $loads]} {
+    set far  -1
+    set seed ""
+    foreach load $loads {
+      lassign $load - x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $far} {
+        set far  $distance
+        set seed $load
+      }
+    }
+    lassign $seed - sx sy
+    set group {}
+    set rest  {}
+    foreach load $loads {
+      lassign $load - x y
+      if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    lappend groups $group
+    set loads $rest
+  }
+  return $groups
+}
+
+set leaf_count 0
+proc split_leaf {net} {
+  global leaf_count dbu
+  set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+  set loads  [leaf_loads $net]
+  if {$driver eq "" || ![llength $loads]} {
+    return 0
+  }
+  lassign [pin_xy $driver] x0 y0
+  set far 0
+  foreach load $loads {
+    lassign $load - x y
+    set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {$far <= $::env(CLOCK_LEAF_SPAN) * $dbu} {
+    return 0
+  }
+  set groups [leaf_groups $loads $x0 $y0 [expr {$::env(CLOCK_LEAF_RADIUS) * $dbu}]]
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      lassign $load - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set leaf_net [clock_net clock_leaf_net_$leaf_count]
+    set buffer   [place_buffer $::env(CLOCK_LEAF_BUFFER) clock_leaf_$leaf_count \
+                    [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    drive $buffer $net $leaf_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr leaf_count
+  }
+  return 1
+}
+
+set split 0
+foreach net [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}] {
+  incr split [split_leaf $net]
+}
+detailed_placement
+utl::info FLW 137 "$split clock nets over $::env(CLOCK_LEAF_SPAN) um split with $leaf_count leaf buffers"
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -337,7 +518,7 @@ proc branch_of {inst} {
 proc branch_means {port} {
   set times [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
     lassign [branch_of $inst] entry root
@@ -372,6 +553,116 @@ proc tile_insertion {lib} {
 set tile_lib   [lindex [lmap lib $::env(LIBS_SS) {expr {[string match */$::env(TILE_CELL)_SS.lib $lib] ? $lib : [continue]}}] 0]
 set tile_lead  [expr {[tile_insertion $tile_lib] + $::env(TILE_CLOCK_MARGIN)}]
 set tile_pins  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq $::env(TILE_CELL) ? [$inst findITerm $::env(CLOCK_PORT)] : [continue]}}]
+
+# ----------------------------------------------------------------------------
+# Slow gate trees built again
+# ----------------------------------------------------------------------------
+
+# Padding only adds delay, so the latest branch sets the target of all. A
+# gated branch whose own tree is slow stands alone at the top: in run R13
+# the lower select word gate of bank 7 had its registers in two places
+# 100 um apart, the builder's tree below it was four levels deep with
+# 258 ps from the gate to the registers, and its mean of 1018 ps led the
+# next branch by 122 ps. That raised the target from about 810 ps (run R11)
+# and the hold buffers from 2,963 to 7,251. No tree net near the gate came
+# early enough to feed it from higher up. While the latest branch is a clock
+# gate's and leads the next by more than LATE_BRANCH_GAP, the tree below the
+# gate is built again: a root buffer at the gate, a buffer at the middle of
+# each group of its registers within LATE_GROUP_RADIUS of one another, and
+# below it a leaf buffer at each group within LATE_LEAF_RADIUS.
+
+# Clock pins below a net through buffers, and the buffers on the way
+proc subtree {net} {
+  set sinks   {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[output_of $inst] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  list $sinks $buffers
+}
+
+# Drives each group of loads from a buffer at its middle, below a net
+set rebuilt_count 0
+proc drive_groups {net groups master} {
+  global rebuilt_count
+  set nets {}
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      lassign $load - x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    set group_net [clock_net rebuilt_net_$rebuilt_count]
+    drive [place_buffer $master rebuilt_$rebuilt_count $x $y] $net $group_net
+    foreach load $group {
+      if {[lindex $load 0] ne ""} {
+        [lindex $load 0] connect $group_net
+      }
+    }
+    lappend nets [list $group_net $x $y $group]
+    incr rebuilt_count
+  }
+  return $nets
+}
+
+set rebuilt {}
+while {[llength $rebuilt] < 4} {
+  set order [lsort -real -decreasing -stride 2 -index 1 [branch_means $::env(CLOCK_PORT)]]
+  lassign $order entry latest - next
+  set inst [$entry getInst]
+  if {$latest - $next <= $::env(LATE_BRANCH_GAP) || ![string match ICG* [[$inst getMaster] getName]] ||
+      [$inst getName] in $rebuilt} {
+    break
+  }
+  set gclk [[output_of $inst] getNet]
+  lassign [subtree $gclk] sinks buffers
+  foreach buffer $buffers {
+    set out [[output_of $buffer] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  set loads {}
+  foreach iterm $sinks {
+    $iterm disconnect
+    lappend loads [list $iterm {*}[pin_xy $iterm]]
+  }
+  lassign [pin_xy [output_of $inst]] x0 y0
+  set root   [lindex [drive_groups $gclk [list [list [list "" $x0 $y0]]] $::env(CTS_ROOT_BUFFER)] 0 0]
+  set groups [drive_groups $root [leaf_groups $loads $x0 $y0 [expr {$::env(LATE_GROUP_RADIUS) * $dbu}]] \
+                $::env(CTS_ROOT_BUFFER)]
+  foreach group $groups {
+    lassign $group group_net x y members
+    foreach load $members {
+      [lindex $load 0] disconnect
+    }
+    drive_groups $group_net [leaf_groups $members $x $y [expr {$::env(LATE_LEAF_RADIUS) * $dbu}]] \
+      $::env(CLOCK_LEAF_BUFFER)
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [dict get [branch_means $::env(CLOCK_PORT)] $entry]
+  utl::info FLW 139 [format "tree below %s built again: %d registers, %d buffers removed, %d groups, mean %.1f ps to %.1f ps (next branch %.1f ps)" \
+                       [$inst getName] [llength $sinks] [llength $buffers] [llength $groups] $latest $after $next]
+  lappend rebuilt [$inst getName]
+}
 
 # The target is the latest branch at the first pass. Each delay buffer
 # gives somewhat more than CLOCK_DELAY_PS once placed, so later passes make
@@ -507,6 +798,78 @@ foreach entry $padded {
 write_report $reports/bank_clocks.txt $text
 
 # ----------------------------------------------------------------------------
+# Enable sources of the block-root gate back on the tree
+# ----------------------------------------------------------------------------
+
+# Each one gets a buffer at its clock pin, fed from the latest net of the
+# free exchange clock's tree whose driver, plus the buffer and the wire,
+# still comes before the balance target less the lead, and delay buffers
+# make up the rest.
+if {[llength $early_pins]} {
+  set early_target [expr {$target - $::env(EARLY_CONE_LEAD)}]
+  set early_choices {}
+  foreach net [tree_nets [[$block findBTerm $::env(CLOCK_PORT)] getNet]] {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set time [arrival [get_pins [$driver getName]/[[$iterm getMTerm] getName]]]
+        if {$time ne ""} {
+          lappend early_choices [list $net $time [$driver getBBox]]
+        }
+      }
+    }
+  }
+  set early_hooked {}
+  set index 0
+  foreach pin $early_pins {
+    set box [[$pin getInst] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach choice $early_choices {
+      lassign $choice net time driver_box
+      set distance [expr {(abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)) / double($dbu)}]
+      set estimate [expr {$time + $::env(BANK_BUFFER_PS) + $distance * $::env(CLOCK_WIRE_PS_PER_UM)}]
+      set early    [expr {$estimate <= $early_target}]
+      if {$best eq "" || ($early && ![lindex $best 3]) || ($early && $estimate > [lindex $best 0]) ||
+          (!$early && ![lindex $best 3] && $estimate < [lindex $best 0])} {
+        set best [list $estimate $net $time $early]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 136 "no tree net for the clock pin of [[$pin getInst] getName]"
+    }
+    lassign $best estimate net driver_time
+    set buffer [odb::dbInst_create $block $buffer_master early_clock_buffer_$index]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set early_net [odb::dbNet_create $block early_clock_$index]
+    $early_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $early_net
+    $pin connect $early_net
+    lappend early_hooked [list $pin $buffer $driver_time [$net getName]]
+    incr index
+  }
+  estimate_parasitics -placement
+  set text [format "%-44s %9s %9s %9s %6s  %s\n" register target tree pin delays "tree net"]
+  foreach entry $early_hooked {
+    lassign $entry pin buffer driver_time net
+    set name  [[$pin getInst] getName]
+    set time  [arrival [get_pins $name/CLK]]
+    set steps [expr {max(0, int(round(($early_target - $time) / $::env(CLOCK_DELAY_PS))))}]
+    lassign [$buffer getLocation] x y
+    insert_chain [$buffer findITerm Y] $steps $chain_master $x $y
+    append text [format "%-44s %9.1f %9.1f %9.1f %6d  %s\n" [string map {\\ {}} $name] \
+                   $early_target $driver_time $time $steps $net]
+  }
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  write_report $reports/early_clocks.txt $text
+}
+
+# ----------------------------------------------------------------------------
 # Arrival by group
 # ----------------------------------------------------------------------------
 
@@ -581,7 +944,7 @@ foreach inst [$block getInsts] {
     }
     set root [tree_root $net]
     if {$root ne $net && [tree_loads $root] > $::env(ENABLE_TREE_LOADS)} {
-      dict lappend branches [$root getName] $iterm
+      dict lappend branches [list [$root getName] [expr {[$inst getName] eq $::env(ROOT_GATE)}]] $iterm
       continue
     }
     set net    $root
@@ -599,7 +962,11 @@ foreach inst [$block getInsts] {
 
 set branch_master [[ord::get_db] findMaster $::env(ENABLE_BRANCH_BUFFER)]
 set index 0
-dict for {root_name pins} $branches {
+# The block-root gate's enable has the least time of all, since the gate
+# sits at the root of the tree, so its cone gets a branch of its own, placed
+# beside it rather than at the middle of every gate's enable.
+dict for {key pins} $branches {
+  set root_name [lindex $key 0]
   set root   [$block findNet $root_name]
   set xs     [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
   set ys     [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
@@ -646,6 +1013,38 @@ check_placement -verbose -report_file_name $reports/check_placement.rpt
 foreach {port value} $held {
   set_case_analysis $value $port
 }
+
+# ----------------------------------------------------------------------------
+# Hold in scan shift
+# ----------------------------------------------------------------------------
+
+# In functional mode the scan inputs are false paths and the resets have no
+# hold check, so the repair above never sees the scan inputs' paths to the
+# first flop of each chain nor the reset synchronizers' removal in shift
+# mode, which missed by 136 and 113 ps at sign-off in run R12. The
+# functional exceptions on the scan ports, the resets and the crossings are
+# lifted, the shift constraints read over the functional ones, and hold
+# repaired again; left in, the resets' 1 ns bound made their setup look 4 ns
+# short in shift mode, and repair then left their removal alone. The
+# functional constraints are read back after.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+unset_path_exceptions -from [get_ports exch_rst_n]
+unset_path_exceptions -from [get_ports fab_rst_n]
+unset_path_exceptions -from [get_clocks fab_clk] -to [get_clocks exch_clk]
+unset_path_exceptions -from [get_clocks exch_clk] -to [get_clocks fab_clk]
+read_constraints $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_timing $reports/shift_before_repair $corners
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+detailed_placement
+estimate_parasitics -placement
+report_corner_timing $reports/shift $corners
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 
 global_connect
 estimate_parasitics -placement
