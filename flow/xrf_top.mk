@@ -168,10 +168,11 @@ MAX_ROUTING_LAYER = M7
 # of their tracks for pin access and sends the rest up to M5 to M7.
 ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 
-# The router stops after five iterations (it counts from 0), and the ECO
+# The router stops after three iterations (it counts from 0), and the ECO
 # stage takes what is left. Iterations took 45, 50 and 31 minutes on twelve
-# threads in run R12.
-ROUTE_END_ITERATION = 4
+# threads in run R12, so that three of them end within a session's time;
+# more come once the markers after the third are known.
+ROUTE_END_ITERATION = 2
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (runs R08 and R10) still open, so that the
