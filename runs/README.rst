@@ -38,6 +38,12 @@ R11     top       20b6fb6   global route   -79.5     -310.0      +2.7 SS,    0  
                                                                  -18.9 FF
 R12     top       20b6fb6   GDS, sign-off  -102.1    -193.7      -8.5 SS,    --        6,102  50,146, 6,929 um2
                                 (part)                           -19.1 FF
+R13     tile      e36048e   GDS, sign-off  0 (+29.3) 0           +15.8 SS,   0         0      24,836, 3,704 um2
+                                PASS                             +8.6 FF
+R13a    top       (none)    global route   -178.6    -1,611.4    -9.0 SS,    0         --     52,239, 7,141 um2
+                                                                 +7.1 FF
+R13b    top       1a56dd0   global route   -88.2     -163.6      +1.7 SS,    0         --     51,672, 7,087 um2
+                                                                 +1.6 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -54,6 +60,7 @@ The records:
 - R10 Top rebuilt on the routed tile's views (``r10_top_rebuild.rst``)
 - R11 Top clock tree with a trunk below the block-root gate (``r11_top_trunk.rst``)
 - R12 First routed top, GDS and sign-off run (``r12_top_route.rst``)
+- R13 Both levels rebuilt; top clock leaves, gate trees and routing (``r13_top_rebuild.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

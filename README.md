@@ -20,13 +20,17 @@ the integration notes.
 
 The design is **not signed off**. The RTL is frozen (see below). The filter
 tile is routed to GDS with no router marker, and its full sign-off run
-ends in SIGNOFF PASS (record R09). The top was rebuilt on the routed tile's
-views, given a clock tree with a trunk of its own below the block-root gate
-(record R11) and routed to GDS for the first time (record R12). Its router
-stopped after three iterations with 6,102 markers, and its timing after
-extraction misses setup by 102 ps on the block-root gate's enable and hold
-by 6 ps at SS and 19 ps at FF. Every known miss is listed in
-`signoff/pending`.
+ends in SIGNOFF PASS (records R09 and R13: the tile was rebuilt from an
+empty build folder with the same figures). The top was rebuilt on the
+routed tile's views, given a clock tree with a trunk of its own below the
+block-root gate (record R11) and routed to GDS for the first time (record
+R12), where its router stopped after three iterations with 6,102 markers.
+Record R13 rebuilt it with split clock leaves, a rebuilt slow gate tree,
+hold repair in scan shift and layer adjustments for global routing: at
+global route it has no overflow, meets hold at SS and FF, and misses setup
+by 88 ps on the block-root gate's enable and by 37 ps on one read port
+input. Its detailed routing has not finished yet. Every known miss is
+listed in `signoff/pending`.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
@@ -37,10 +41,10 @@ before routing, and extraction with the platform's RCX rules after it.
 | --- | --- | --- | --- |
 | Setup at SS with OCV, tile | slack >= 0 | +29.3 ps, sign-off on the routed tile (SIGNOFF PASS) | R09 ab73f93 |
 | Hold at SS and FF, tile | slack >= 0 | +15.8 ps SS, +8.6 ps FF, sign-off | R09 ab73f93 |
-| Setup at SS with OCV, top | slack >= 0 | -102.1 ps on the routed top, flow extraction (block-root gate enable) | R12 20b6fb6 |
-| Hold at SS and FF, top | slack >= 0 | -6.0 ps SS, -19.1 ps FF on the routed top, flow extraction | R12 20b6fb6 |
+| Setup at SS with OCV, top | slack >= 0 | -102.1 ps on the routed top, flow extraction (block-root gate enable); -88.2 ps at global route | R12 20b6fb6; R13b 1a56dd0 |
+| Hold at SS and FF, top | slack >= 0 | -6.0 ps SS, -19.1 ps FF on the routed top, flow extraction; +1.7 ps SS, +1.6 ps FF at global route | R12 20b6fb6; R13b 1a56dd0 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; sign-off sdc check passes | R09; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.1% routed top (58 cells) | R07; R12 |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.1% routed top (58 cells), 0.2% top at global route (86 cells) | R07; R12; R13b |
 | Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
 | Channels between tiles | at most 12 um | 6.048 um | R04 5beca2d |
 | Static IR drop at 1.25 x full load | at most 3% per rail | tile alone 0.339% at full load (limit 0.5%); the top's run had not reported when this was written, so the sum is not run | R09 ab73f93; R12 |
@@ -48,7 +52,7 @@ before routing, and extraction with the platform's RCX rules after it.
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07 |
-| Cells at the top | 17,000 (estimate) | 50,146 routed, 6,929 um2, of them 13,109 buffers | R12 20b6fb6 |
+| Cells at the top | 17,000 (estimate) | 50,146 routed, 6,929 um2, of them 13,109 buffers; 51,672 at global route, 7,087 um2, 14,634 buffers | R12 20b6fb6; R13b 1a56dd0 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d |
 | Coverage | 90% of lines and branches | top 100% lines, 98.6% branches; tile 100% and 100% | CI, ab73f93 |
 
@@ -64,10 +68,11 @@ flat timing across the hierarchy, SLVT share and channel widths, summed IR
 drop, idle and partial-load power ratios), each seen to fail on a damaged
 input.
 
-What is open: the top's router markers; the enable paths of the block-root
-gate and of the tile link gates, which miss setup by up to 102 ps with the
-tree of record R11; the top's sign-off checks listed in `signoff/pending`;
-and `make signoff` from a clean checkout, which has not been run.
+What is open: the top's detailed routing with the settings of R13, and
+its router markers; the enable path of the block-root gate, which misses
+setup by 88 ps at global route (R13b); the top's sign-off checks listed in
+`signoff/pending`; and `make signoff` from a clean checkout, which has not
+been run.
 
 ### RTL freeze
 
