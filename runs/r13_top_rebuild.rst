@@ -151,5 +151,25 @@ flat 25% reduction): its busiest cut is the middle of the upper channel at
 ``images/xrf_top_congestion_r13.png``; the tree and global route figures
 are in ``excerpts/xrf_top_r13_grt.txt``.
 
+Detailed routing
+================
+
 Detailed routing was started from this global route with
-``ROUTE_END_ITERATION = 2`` on twelve threads (commit 14f3273).
+``ROUTE_END_ITERATION = 2`` on twelve threads (commit 14f3273). It did not
+end within the session, so this run has no routed database; the figures
+below are from the router's log.
+
+==========  ===========  ========  ======  ======  ======  ======
+Iteration   Time         Markers   M2      M3      M4      Other
+==========  ===========  ========  ======  ======  ======  ======
+0 (R12)     45 min       29,509    16,780  5,569   5,050   2,110
+0 (R13b)    38 min       14,410    5,953   2,111   3,060   3,286
+==========  ===========  ========  ======  ======  ======  ======
+
+The layer adjustments halved the first iteration's markers and cut those on
+M2 by two thirds; end-of-line keep-outs on M2 (2,931) and recheck markers
+on M2 and M3 (1,911 and 1,213) are the largest groups left. The wire
+length after it was 851,019 um. The second iteration (1) had reached
+half of the die with 8,850 markers after 31 minutes when the figures were
+written, about as slow as R12's second (50 minutes).
+
