@@ -164,12 +164,17 @@ Iteration   Time         Markers   M2      M3      M4      Other
 ==========  ===========  ========  ======  ======  ======  ======
 0 (R12)     45 min       29,509    16,780  5,569   5,050   2,110
 0 (R13b)    38 min       14,410    5,953   2,111   3,060   3,286
+1 (R12)     50 min       7,321     3,708   1,386   1,855   372
+1 (R13b)    63 min       1,522     612     330     361     219
 ==========  ===========  ========  ======  ======  ======  ======
 
 The layer adjustments halved the first iteration's markers and cut those on
 M2 by two thirds; end-of-line keep-outs on M2 (2,931) and recheck markers
 on M2 and M3 (1,911 and 1,213) are the largest groups left. The wire
-length after it was 851,019 um. The second iteration (1) had reached
-half of the die with 8,850 markers after 31 minutes when the figures were
-written, about as slow as R12's second (50 minutes).
+length after it was 851,019 um. The second iteration (1) took 63 minutes
+and left 1,522 markers, a fifth of R12's after the same iteration, and
+849,821 um of wire; end-of-line keep-outs on M2 and M4 (345 and 215) are
+still the largest group. The third iteration (2) had started when the
+session's time for runs ended, so the run was stopped there: it has no
+routed database, ECO, final stage or GDS.
 

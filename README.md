@@ -30,8 +30,8 @@ hold repair in scan shift and layer adjustments for global routing: at
 global route it has no overflow, meets hold at SS and FF, and misses setup
 by 88 ps on the block-root gate's enable and by 37 ps on one read port
 input. Its detailed routing with these settings was started and did not
-end within the session; its first iteration left 14,410 markers, against
-29,509 in R12. Every known miss is listed in `signoff/pending`.
+end within the session; its first two iterations left 14,410 and 1,522
+markers, against 29,509 and 7,321 in R12. Every known miss is listed in `signoff/pending`.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
