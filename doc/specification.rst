@@ -78,8 +78,9 @@ Unit               Work
 Sync and counter   registers ``xs_sync``, starts a phase and counts the
                    exchange cycles, with a registered copy of the count near
                    each tile column
-Enables            one tile-root gate enable per tile, computed a cycle
-                   ahead and registered next to the tile's clock pin
+Enables            the block-root gate enable and one tile-root gate enable
+                   per tile, each computed a cycle ahead and registered next
+                   to its gate
 Landing stage T0   a two-entry buffer per tile in the crossbar channel under
                    the tile, with a pending bit per target bank
 Crossbar           per bank, a 4-to-1 select in each channel, a 2-to-1 select
@@ -161,6 +162,15 @@ gate right at its clock pin, enabled by ``clk_en``. Below the root gates,
 every pipeline stage and every group of 8 match entries has its own gate.
 Every gate is an ``xrf_clock_gate`` and takes ``scan_en`` as its test
 enable.
+
+The block-root gate is open while the exchange reset is asserted or held,
+while a phase is pending or active, while a read port has requests
+outstanding and while the receive side of the crossing is busy. Its enable
+register takes the value that these terms will have after the next edge, so
+the gate passes the same edges as an enable decoded from the registers
+themselves would. The register is clocked by the balanced tree and placed
+beside the gate, so its path to the gate is one clock-to-output and a short
+wire, within the period less the depth of the tree below the gate.
 
 The tile-root enable of each tile is computed one cycle ahead from the
 counter state, the tile's ``tile_live`` and ``tile_busy`` and any pending

@@ -20,7 +20,7 @@ module xrf_cfg_receive (
   input  logic        done,
   input  logic [31:0] done_data,
   input  logic        done_error,
-  output logic        busy
+  output logic        busy_next
 );
 
   typedef enum logic [1:0] {
@@ -86,7 +86,8 @@ module xrf_cfg_receive (
     end
   end
 
-  assign busy = state != IDLE;
+  // The state leaves IDLE on take, and leaves RETURN once the request is seen low.
+  assign busy_next = rst_n && (take || state == ACCESS || (state != IDLE && request_seen));
 
   // ----------------------------------------------------------------------------
   // Held bundles

@@ -14,7 +14,7 @@ module xrf_phase (
   output logic [15:0] count,
   output logic        run,
   output logic        window,
-  output logic        busy
+  output logic        busy_next
 );
 
   // The tile copy adds one cycle, and a tile sees count 0 three cycles after
@@ -151,6 +151,9 @@ module xrf_phase (
   // Root enable term
   // ----------------------------------------------------------------------------
 
-  assign busy = phase_active || |lead_q || run || run_last;
+  // Value of phase_active, lead_q, run or run_last after the next edge. The
+  // next run_last is run, and the next run is set by start, which is the last
+  // bit of lead_q.
+  assign busy_next = rst_n && (sync_now || (phase_active && !phase_end) || |lead_q || run);
 
 endmodule

@@ -21,7 +21,7 @@ module xrf_read_port #(
   output logic [7:0]        read_row,
   input  logic [3:0]        write_busy,
   input  logic [3:0][127:0] bank_data,
-  output logic              busy
+  output logic              busy_next
 );
 
   localparam int BUFFER = SLOTS - 1;
@@ -101,7 +101,7 @@ module xrf_read_port #(
     capture_row  <= req_row;
   end
 
-  assign busy = outstanding != '0;
+  assign busy_next = rst_n && outstanding_next != '0;
 
   // ----------------------------------------------------------------------------
   // Request queue and issue

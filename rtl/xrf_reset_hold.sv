@@ -9,7 +9,8 @@ module xrf_reset_hold #(
   input  logic rst_n_pin,
   input  logic test_mode,
   input  logic rst_n_sync,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_n_next
 );
 
   localparam int BITS = $clog2(HOLD);
@@ -34,5 +35,8 @@ module xrf_reset_hold #(
   end
 
   assign rst_n = test_mode ? rst_n_pin : hold_q;
+
+  // Value of rst_n after the next edge, for the registered block-root enable
+  assign rst_n_next = test_mode ? rst_n_pin : rst_n_sync && hold_count == LAST;
 
 endmodule

@@ -77,11 +77,13 @@ module xrf_top (
   logic                  exch_rst_n_early;
   logic                  exch_rst_n_sync;
   logic                  exch_rst_n_int;
+  logic                  exch_rst_n_next;
   logic                  fab_rst_n_early;
   logic                  fab_rst_n_int;
 
   // Clocks
-  logic                  root_enable;
+  logic                  root_enable_next;
+  logic                  root_enable_q;
   logic                  root_clk;
 
   // Phase
@@ -90,7 +92,7 @@ module xrf_top (
   logic [15:0]           count_central;
   logic                  run_central;
   logic                  tile_window;
-  logic                  phase_busy;
+  logic                  phase_busy_next;
   logic                  idle;
 
   // Tile links
@@ -124,7 +126,7 @@ module xrf_top (
   logic                  access_done;
   logic [31:0]           access_rdata;
   logic                  access_error;
-  logic                  receive_busy;
+  logic                  receive_busy_next;
 
   // Landing
   logic [7:0]            keep_valid;
@@ -156,7 +158,7 @@ module xrf_top (
   logic [7:0]            collision_event;
 
   // Read ports
-  logic [1:0]            read_busy;
+  logic [1:0]            read_busy_next;
   logic [1:0][3:0]       read_request;
   logic [1:0][7:0]       read_row;
   logic [1:0]            port_req_valid;
@@ -192,7 +194,8 @@ module xrf_top (
     .rst_n_pin  (exch_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (exch_rst_n_sync),
-    .rst_n      (exch_rst_n_int)
+    .rst_n      (exch_rst_n_int),
+    .rst_n_next (exch_rst_n_next)
   );
 
   xrf_reset_sync u_fab_reset_sync (
@@ -210,11 +213,19 @@ module xrf_top (
   // The always-on group (sync and start, enable registers, status copies, read
   // request capture, configuration receive side) runs on exch_clk. Everything
   // else in the top runs below this gate.
-  assign root_enable = !exch_rst_n_int || phase_busy || |read_busy || receive_busy;
+  // The gate sits at the root of the tree, so a combinational enable from the
+  // always-on registers would have the period less the whole tree below the
+  // gate. The enable is registered instead, from the value that each term
+  // takes after the next edge, so the gate passes the same edges.
+  assign root_enable_next = !exch_rst_n_next || phase_busy_next || |read_busy_next || receive_busy_next;
+
+  always_ff @(posedge exch_clk) begin
+    root_enable_q <= root_enable_next;
+  end
 
   xrf_clock_gate u_root_gate (
     .clk         (exch_clk),
-    .enable      (root_enable),
+    .enable      (root_enable_q),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );
@@ -235,7 +246,7 @@ module xrf_top (
     .count        (count_central),
     .run          (run_central),
     .window       (tile_window),
-    .busy         (phase_busy)
+    .busy_next    (phase_busy_next)
   );
 
   assign idle = !(|link_live) && !(|link_busy) && !(|keep_valid) && !(|occupied) && !(|upper_valid) && !(|lower_valid) && !(|landed_event);
@@ -644,7 +655,7 @@ module xrf_top (
       .read_row     (read_row[r]),
       .write_busy   (write_busy[4*r +: 4]),
       .bank_data    (bank_rdata[4*r +: 4]),
-      .busy         (read_busy[r])
+      .busy_next    (read_busy_next[r])
     );
 
   end
@@ -712,7 +723,7 @@ module xrf_top (
     .done            (access_done),
     .done_data       (access_rdata),
     .done_error      (access_error),
-    .busy            (receive_busy)
+    .busy_next       (receive_busy_next)
   );
 
   // The tiles take their access fields straight from the held bundle.
