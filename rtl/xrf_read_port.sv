@@ -101,7 +101,12 @@ module xrf_read_port #(
     capture_row  <= req_row;
   end
 
-  assign busy_next = rst_n && outstanding_next != '0;
+  // The next count is zero only from one of three counts, so the term picks
+  // a compare of the present count instead of waiting for the sum, which
+  // keeps the response ready input a short path to the block-root enable.
+  assign busy_next = rst_n && (accept == taken ? outstanding != '0 :
+                               accept          ? outstanding != '1 :
+                                                 outstanding != CBITS'(1));
 
   // ----------------------------------------------------------------------------
   // Request queue and issue
