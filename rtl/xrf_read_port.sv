@@ -101,12 +101,11 @@ module xrf_read_port #(
     capture_row  <= req_row;
   end
 
-  // The next count is zero only from one of three counts, so the term picks
-  // a compare of the present count instead of waiting for the sum, which
-  // keeps the response ready input a short path to the block-root enable.
-  assign busy_next = rst_n && (accept == taken ? outstanding != '0 :
-                               accept          ? outstanding != '1 :
-                                                 outstanding != CBITS'(1));
+  // The term leaves out a response taken in this cycle, so the block-root
+  // gate passes one more edge after the last response of a burst. It keeps
+  // the response ready input off the block-root enable, whose register
+  // sits at the centre of the spine, far from both read ports.
+  assign busy_next = rst_n && (accept || outstanding != '0);
 
   // ----------------------------------------------------------------------------
   // Request queue and issue
