@@ -168,9 +168,12 @@ while a phase is pending or active, while a read port has requests
 outstanding and while the receive side of the crossing is busy. Its enable
 register takes the value that these terms will have after the next edge, so
 the gate passes the same edges as an enable decoded from the registers
-themselves would. The register is clocked by the balanced tree and placed
-beside the gate, so its path to the gate is one clock-to-output and a short
-wire, within the period less the depth of the tree below the gate.
+themselves would, with one exception. The read ports' term leaves out a
+response taken in the same cycle, so that the response ready inputs stay
+off the register's path, and the gate passes one more edge after the last
+response of a burst. The register is clocked by the balanced tree and
+placed beside the gate, so its path to the gate is one clock-to-output and
+a short wire, within the period less the depth of the tree below the gate.
 
 The tile-root enable of each tile is computed one cycle ahead from the
 counter state, the tile's ``tile_live`` and ``tile_busy`` and any pending

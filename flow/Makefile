@@ -99,6 +99,8 @@ ROUTE_END_ITERATION ?=
 ECO_END_ITERATION ?= 10
 ECO_NET_LIMIT     ?= 200
 CTS_EXTRA_INPUTS  ?=
+GRT_EXTRA_INPUTS  ?=
+ECO_EXTRA_INPUTS  ?=
 FILL_CELLS        ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
 
 SC_LEFS       := $(foreach vt,$(VT_LIST),$(call cell_lef,$(vt)))
@@ -123,11 +125,11 @@ CTS_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT MIN_CLOCK_LAYER CLOCK_W
                      SLVT_LIMIT WNS_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(CTS_VARS)
 GRT_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      ROUTE_ADJUSTMENTS ROUTE_WNS_LIMIT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT HOLD_CELLS \
-                     $(ROUTE_VARS)
+                     $(ROUTE_VARS) $(GRT_VARS)
 ROUTE_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      ROUTE_END_ITERATION RCX_RULES $(ROUTE_VARS)
 ECO_KEY_VARS       = LIBS_SS LIBS_FF DONT_USE MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-                     ROUTE_ADJUSTMENTS ECO_END_ITERATION ECO_NET_LIMIT $(ROUTE_VARS)
+                     ROUTE_ADJUSTMENTS ECO_END_ITERATION ECO_NET_LIMIT $(ROUTE_VARS) $(ECO_VARS)
 FINAL_KEY_VARS     = LIBS_SS LIBS_FF DONT_USE CLOCK_PORT FILL_CELLS RCX_RULES $(FINAL_VARS)
 
 export LEVEL OUT ROOT SCRIPTS LEVEL_DIR NUM_THREADS
@@ -246,14 +248,16 @@ $(OUT)/cts.odb: $(OUT)/cts.key
 # Global routing: global route and repair on the global routes
 # ----------------------------------------------------------------------------
 
-GRT_INPUTS = $(OUT)/cts.odb $(SDC_FUNC) \
-             $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl grt.tcl)
+# A level that repairs more on the global routes names its own stage script.
+GRT_SCRIPT ?= $(SCRIPTS)/grt.tcl
+GRT_INPUTS  = $(OUT)/cts.odb $(SDC_FUNC) \
+              $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl) $(GRT_SCRIPT) $(GRT_EXTRA_INPUTS)
 
 $(OUT)/grt.key: FORCE | $(OUT)/cts.odb
 	$(call write_key,$(GRT_INPUTS),$(GRT_KEY_VARS))
 
 $(OUT)/grt.odb: $(OUT)/grt.key
-	$(call run_stage,grt,$(OPENROAD) $(SCRIPTS)/grt.tcl)
+	$(call run_stage,grt,$(OPENROAD) $(GRT_SCRIPT))
 
 # ----------------------------------------------------------------------------
 # Detailed routing of the global routes
@@ -274,14 +278,16 @@ $(OUT)/route.odb: $(OUT)/route.key
 # ECO: the nets of the router's last markers rerouted
 # ----------------------------------------------------------------------------
 
-ECO_INPUTS = $(OUT)/route.odb $(SDC_FUNC) \
-             $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl eco.tcl)
+# A level that repairs timing on the routed database names its own script.
+ECO_SCRIPT ?= $(SCRIPTS)/eco.tcl
+ECO_INPUTS  = $(OUT)/route.odb $(SDC_FUNC) \
+              $(addprefix $(SCRIPTS)/,load.tcl checks.tcl report.tcl) $(ECO_SCRIPT) $(ECO_EXTRA_INPUTS)
 
 $(OUT)/eco.key: FORCE | $(OUT)/route.odb
 	$(call write_key,$(ECO_INPUTS),$(ECO_KEY_VARS))
 
 $(OUT)/eco.odb: $(OUT)/eco.key
-	$(call run_stage,eco,$(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run_stage,eco,$(OPENROAD) $(ECO_SCRIPT))
 
 # ----------------------------------------------------------------------------
 # Final: fill, database, DEF, netlist, parasitics and GDS

@@ -132,9 +132,8 @@ LATE_LEAF_RADIUS  = 12
 # How far ahead of the balanced tree the free-clock registers of the
 # block-root gate's enable cone are clocked; zero leaves them on the tree.
 # With a lead of 150 ps (run R14a) the enable left the worst paths, but the
-# read request inputs then missed by 204 ps into the outstanding counts,
-# which are in the cone and sit at the start of the same two-cycle path. So
-# the lead stays at zero.
+# read request inputs then missed by 204 ps into the outstanding counts. The
+# enable is now one register beside the gate, so the lead stays at zero.
 EARLY_CONE_LEAD  = 0
 
 # Register groups whose mean clock arrival is reported after the tree
@@ -154,6 +153,30 @@ CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CLOCK_PORTS TRUNK_COL
 
 # The tree stage repairs hold in scan shift too.
 CTS_EXTRA_INPUTS = $(SDC_SHIFT)
+
+# Hold slack fell by 22 ps at SS and 21 ps at FF from global route to
+# sign-off in run R14, since the extraction differs from the flow's
+# estimates. The repairs aim that much higher, and may then use more
+# buffers.
+HOLD_MARGIN         = 25
+HOLD_BUFFER_PERCENT = 30
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The global-route stage repairs hold in scan shift too, and gives the read
+# port inputs and, in shift mode, the scan and reset inputs a further hold
+# margin (the stage's script says why).
+GRT_SCRIPT       = $(LEVEL_DIR)/grt.tcl
+GRT_EXTRA_INPUTS = $(SDC_SHIFT)
+PORT_HOLD_MARGIN = 30
+PORT_HOLD_PORTS  = rd*
+
+# Percent of the slew and capacitance limits that the repair keeps free
+SLEW_MARGIN      = 20
+CAP_MARGIN       = 20
+GRT_VARS         = GRT_SCRIPT SDC_SHIFT PORT_HOLD_MARGIN PORT_HOLD_PORTS SLEW_MARGIN CAP_MARGIN
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -177,12 +200,17 @@ ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 # in run R12 still end within a session's time.
 ROUTE_END_ITERATION = 4
 
-# The ECO stage reroutes no net of the top. In run R14, 111 of the 115
-# markers left after five iterations lay at the left side's pins, against
-# the via stacks of the power grid's first M5 straps, which no reroute can
-# clear, and the ECO's first iteration on the 48 marker nets had raised the
-# count to 761 when it was stopped after 35 minutes.
-ECO_NET_LIMIT = 0
+# The top's ECO stage repairs hold on the route stage's extraction, in both
+# modes, and routes the changed nets again. It reroutes no marker net: in
+# run R14, 111 of the 115 markers left after five iterations lay at the left
+# side's pins, against the via stacks of the power grid's first M5 straps,
+# and the first ECO iteration on the 48 marker nets had raised the count to
+# 761 when it was stopped after 35 minutes.
+ECO_NET_LIMIT    = 0
+ECO_SCRIPT       = $(LEVEL_DIR)/eco.tcl
+ECO_EXTRA_INPUTS = $(OUT)/route.spef $(SDC_SHIFT)
+ECO_HOLD_MARGIN  = 10
+ECO_VARS         = ECO_SCRIPT SDC_SHIFT ECO_HOLD_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (runs R08 and R10) still open, so that the

@@ -1,0 +1,131 @@
+# ============================================================================
+# grt.tcl -- block top global routing, repair in both modes
+# ============================================================================
+
+set checkpoint $::env(OUT)/cts.odb
+set corners    {SS FF}
+source $::env(SCRIPTS)/load.tcl
+source $::env(SCRIPTS)/checks.tcl
+source $::env(SCRIPTS)/report.tcl
+set reports $::env(OUT)/reports/grt
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# The constraints come after the parasitics, so that the sign-off helper
+# picks the ports' reference register on the global routes' delays.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+report_corner_timing $reports/global_before_repair [list SS FF]
+
+# ----------------------------------------------------------------------------
+# Port hold margin
+# ----------------------------------------------------------------------------
+
+# Hold at the port registers depends on their clock arrival against the
+# reference register, and extraction moved the two apart: the read request
+# inputs passed hold at global route in run R14 and missed by 19.7 ps at
+# sign-off, and scan_in[37] missed shift hold by 113.6 ps with no buffer on
+# its path. For the repair alone, the minimum input delay of these ports is
+# lowered by PORT_HOLD_MARGIN. The sign-off constraints are not changed.
+proc lower_min_input_delay {clock patterns} {
+  set reference [at_mean_arrival $clock]
+  set ports [get_ports -filter "direction == input" $patterns]
+  set_input_delay {*}$reference -min [expr {-$::env(PORT_HOLD_MARGIN)}] $ports
+  utl::info FLW 140 "[llength $ports] $clock inputs repaired for hold with a margin of $::env(PORT_HOLD_MARGIN) ps"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+# As after the tree, hold is repaired with the shift enable and test mode
+# free, so that the chains get their hold buffers too.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value ne "X"} {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
+
+# Routing raised slews over the global routes' estimate: 76 pins at SS were
+# over the 320 ps limit at sign-off in run R14, by up to 61.5 ps, and two
+# outputs over their capacitance limit by up to 4.0 fF.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+lower_min_input_delay exch_clk $::env(PORT_HOLD_PORTS)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+# ----------------------------------------------------------------------------
+# Hold in scan shift
+# ----------------------------------------------------------------------------
+
+# The setup repair above sizes cells on paths that hold only in shift mode:
+# in run R14 it made the exchange reset's hold buffer a BUFx4, and shift
+# removal at the reset synchronizer went from +72.7 ps after the tree to
+# -83.2 ps at sign-off. The shift constraints are therefore read again here,
+# as in the tree stage, and hold repaired once more.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+unset_path_exceptions -from [get_ports exch_rst_n]
+unset_path_exceptions -from [get_ports fab_rst_n]
+unset_path_exceptions -from [get_clocks fab_clk] -to [get_clocks exch_clk]
+unset_path_exceptions -from [get_clocks exch_clk] -to [get_clocks fab_clk]
+read_constraints $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+report_corner_timing $reports/shift_before_repair $corners
+set exchange_scan [lsearch -all -inline -not -exact [lmap port [get_ports {scan_in[*]}] {get_full_name $port}] {scan_in[39]}]
+lower_min_input_delay exch_clk [list {*}$exchange_scan exch_rst_n]
+lower_min_input_delay fab_clk {scan_in[39] fab_rst_n}
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+read_constraints $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+report_corner_timing $reports/shift $corners
+
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Routes of the repaired nets
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+global_connect
+estimate_parasitics -global_routing
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+report_cells $reports/cells.txt
+set wns [report_corner_timing $reports/global [list SS FF]]
+write_db $::env(OUT)/grt.odb
+
+# Detailed routing takes most of the stage, so it starts only from a global
+# route that nearly meets timing.
+set worst_hold [expr {min([worst_slack -min -scene SS], [worst_slack -min -scene FF])}]
+if {$wns < $::env(ROUTE_WNS_LIMIT) || $worst_hold < $::env(ROUTE_WNS_LIMIT)} {
+  utl::error FLW 110 [format "setup %.1f ps, hold %.1f ps at global route, below %s ps, see %s" \
+                       $wns $worst_hold $::env(ROUTE_WNS_LIMIT) $reports/global]
+}

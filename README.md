@@ -83,12 +83,16 @@ clean checkout, which has not been run and takes about 7.5 hours.
 ### RTL freeze
 
 The RTL was frozen at commit ab3cf5a, whose RTL and bench are those of
-commit a786c1d. Later RTL changes need a reason from a report, a review or
-a failing test. The first candidate is the enable of the block-root gate,
-which records R08 to R14 show cannot close as a combinational enable under
-the tree below the gate (about 545 ps deep with the trunk of R11); an
-enable register beside the gate, computed a cycle ahead as the tile-root
-enables are, would leave it most of the period.
+commit a786c1d. Later RTL changes need a reason from a report, a review or a
+failing test. One has been made since, at commits af0febb, 4abefc6 and
+8114b45: the enable of the block-root gate, which missed setup by 105.9 ps
+at sign-off in run R14 and could not close as a combinational enable under
+the tree below the gate (records R08 to R14), is now a register beside the
+gate. It takes the value that each term of the enable will have after the
+next edge, except that the read ports' term leaves out a response taken in
+the same cycle, so the gate passes the same edges as before and one more
+after the last response of a burst. The bench, coverage and mutant checks
+pass unchanged.
 
 ## Tools
 
