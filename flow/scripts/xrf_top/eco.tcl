@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl -- block top hold repair on the routed database
+# eco.tcl -- block top timing repair on the routed database
 # ============================================================================
 
 set checkpoint $::env(OUT)/route.odb
@@ -32,11 +32,14 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 # ----------------------------------------------------------------------------
-# Hold repair in both modes
+# Repair in both modes
 # ----------------------------------------------------------------------------
 
-# Only hold is repaired here. Every cell placed so far is locked, so that
-# the legalizer moves the new buffers alone.
+# Every cell placed so far is locked, so that the legalizer moves the new
+# buffers alone. Setup is repaired first: in run R15 the global route's hold
+# passes put two HB4 cells on xs_sync, whose paths into the phase unit then
+# missed setup by 108.5 ps while their hold slack was 63 ps or more without
+# them. The hold passes that follow leave setup alone in functional mode.
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -51,6 +54,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
@@ -103,7 +107,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 141 "$added hold buffers added and $resized cells resized, [dict size $changed] nets to route again"
+utl::info FLW 141 "$added buffers added and $resized cells resized, [dict size $changed] nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 global_connect
@@ -126,7 +130,7 @@ if {[file exists $marker_file]} {
   close $file
 }
 write_report $reports/summary.txt [format "%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n" \
-                                     "hold buffers added" $added "cells resized" $resized \
+                                     "buffers added" $added "cells resized" $resized \
                                      "nets routed again" [dict size $changed] "markers after" $markers]
 if {$markers} {
   utl::warn FLW 132 "$markers router DRC markers remain after the ECO, see $marker_file"
