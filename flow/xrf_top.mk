@@ -200,17 +200,15 @@ ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 # in run R12 still end within a session's time.
 ROUTE_END_ITERATION = 4
 
-# The top's ECO stage repairs setup and then hold in both modes on the route
-# stage's extraction, and routes the changed nets again. It reroutes no marker net: in
-# run R14, 111 of the 115 markers left after five iterations lay at the left
-# side's pins, against the via stacks of the power grid's first M5 straps,
-# and the first ECO iteration on the 48 marker nets had raised the count to
-# 761 when it was stopped after 35 minutes.
-ECO_NET_LIMIT    = 0
-ECO_SCRIPT       = $(LEVEL_DIR)/eco.tcl
-ECO_EXTRA_INPUTS = $(OUT)/route.spef $(SDC_SHIFT)
-ECO_HOLD_MARGIN  = 10
-ECO_VARS         = ECO_SCRIPT SDC_SHIFT ECO_HOLD_MARGIN SETUP_MARGIN HOLD_CELLS HOLD_BUFFER_PERCENT
+# The ECO stage reroutes no net of the top. In run R14, 111 of the 115
+# markers left after five iterations lay at the left side's pins, against
+# the via stacks of the power grid's first M5 straps, and the first ECO
+# iteration on the 48 marker nets had raised the count to 761 when it was
+# stopped after 35 minutes. A timing ECO on the routed database stopped
+# twice in run R15 with RSZ-0074 (the resizer builds a changed net's tree
+# from the incremental global routes), so the stage passes the routed
+# database on.
+ECO_NET_LIMIT = 0
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (runs R08 and R10) still open, so that the
