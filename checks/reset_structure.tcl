@@ -350,6 +350,37 @@ verdict [expr {[llength $missing] == 0}] resets/flops \
   "[dict size $reached] flop data inputs see an internal reset ([join $parts {, }]). $named flops have an\
     active-low reset in their names, [llength $missing] of them see none [listed $missing]"
 
+# A gate whose enable is a register, as the block-root gate's is, is forced
+# through it when the register's data input sees the exchange settling
+# flop, since the register then turns on at the edge at which the internal
+# reset is asserted.
+proc enable_register {gate} {
+  set pin [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [cell_of $driver]
+    if {[regexp {^(SDF|DFF)} [master $cell]]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV|HB)} [master $cell]]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set register [enable_register $cell]
+  if {![dict exists $gates [name $cell]] && $register ne "" && [dict exists $reached [name $register]] &&
+      "exch/settle" in [dict get $reached [name $register]]} {
+    dict lappend gates [name $cell] "enable register [name $register]"
+    puts "INFO  resets/gates               [name $cell] is forced through its enable register [name $register]"
+  }
+}
+
 # A gate that no internal reset forces may clock no flop that a reset
 # reaches, directly or through the gates below it, and no macro.
 set below [dict create]
