@@ -50,6 +50,10 @@ R14a    top       d9c9acd   tree           -204.4    -1,002.0    -11.7 SS,   -- 
                                 (scratch)                        -25.8 FF
 R14b    top       bce8aea   global route   -66.2     -163.4      +11.2 SS,   0         --     52,160, 7,141 um2
                                 (scratch)                        +8.7 FF
+R15     top       f250a91   global route   -108.5    -751.4      -8.8 SS,    0         --     55,972, 7,539 um2
+                                                                 -8.5 FF
+R15     top       43a831a   GDS, sign-off  -69.9     -946.2      +0.2 SS,    --        2      55,972, 7,539 um2
+                                (full)                           -10.5 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -69,12 +73,16 @@ The records:
 - R13 Both levels rebuilt; top clock leaves, gate trees and routing (``r13_top_rebuild.rst``)
 - R14 Routed top, GDS and its first full sign-off run; R14a early enable
   sources; R14b grid change and global route order (``r14_top_route.rst``)
+- R15 Registered block-root enable, hold margins and the top rebuilt
+  (``r15_top_rebuild.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the
 platform's RCX rules, and in R09, R12 and R14 from the sign-off command's
 own. R14's database went through the route stage at commit cfe0f0e and
-through the ECO and final stages at 14d64b3, on R13b's global route.
+through the ECO and final stages at 14d64b3, on R13b's global route. R15's
+went from synthesis through the route stage at commit f250a91, with the RTL
+of 8114b45, and through the ECO and final stages at 43a831a.
 
 Pictures are in ``images/`` and short report excerpts in ``excerpts/``.
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main

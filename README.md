@@ -18,46 +18,49 @@ the integration notes.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The filter
-tile is routed to GDS with no router marker, and its full sign-off run
-ends in SIGNOFF PASS (records R09 and R13: the tile was rebuilt from an
-empty build folder with the same figures). The top is routed to GDS, and
-its first full sign-off run, in both modes at SS, TT and FF, ends in
-SIGNOFF FAIL with 22 checks passed and six open, ir and record having
-failed only on pending rows with nothing left under them, which are now
-removed (record R14). The router
-left 115 markers after five iterations, 111 of them at the left side's
-pins against the power grid's edge straps, which the grid now keeps clear
-for the next build. Setup misses by 105.9 ps on the block-root gate's
-enable, and hold by up to 19.7 ps at the read port inputs and out of
-tile 7. The static drop, the summed drop of both levels and the idle and
-partial-load power ratios are within their limits. Every known miss is
+The design is **not signed off**. The RTL is frozen (see below), with one
+later change to the block-root gate's enable. The filter tile is routed to
+GDS with no router marker, and its full sign-off run, on the RTL before that
+change, ends in SIGNOFF PASS (records R09 and R13). The top was rebuilt from
+synthesis in run R15 with the registered enable, larger hold margins, a
+shift-mode hold repair at global route and a power grid kept clear of the
+left edge's pins. The router left 2 markers after five iterations (R14:
+115). The top's full sign-off run, in both modes at SS, TT and FF, ends in
+SIGNOFF FAIL with 22 checks passed and five open. DRC failed only on its
+spent pending row, now removed, and the levels check because the tile's
+sign-off run predates the RTL change (record R15). The block-root gate's
+enable, which missed by 105.9 ps in R14, now meets timing. Setup misses by
+69.9 ps from `xs_sync`, through two hold buffers that no hold check needs,
+and by up to 35.1 ps across the crossbar channel. Hold misses by 10.5 ps at
+FF, and in shift mode by 100.8 ps from five scan inputs that reach their
+first flops with no buffer. A timing ECO on the routed database stopped in
+the resizer (RSZ-0074) and is not part of the flow yet. Every known miss is
 listed in `signoff/pending` with its figure.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
 figure. Sign-off figures come from the `signoff` command's own extraction.
-R14's database is R13b's global route (commit 1a56dd0), routed at commit
-cfe0f0e and finished at 14d64b3.
+R15's top was built from synthesis to the route stage at commit f250a91
+(RTL of 8114b45) and through the ECO and final stages at 43a831a.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup at SS with OCV, tile | slack >= 0 | +29.3 ps, sign-off on the routed tile (SIGNOFF PASS) | R09 ab73f93; R13 e36048e |
 | Hold at SS and FF, tile | slack >= 0 | +15.8 ps SS, +8.6 ps FF, sign-off | R09 ab73f93; R13 e36048e |
-| Setup at SS with OCV, top | slack >= 0 | -105.9 ps, sign-off on the routed top (block-root gate enable, 6 endpoints); the same in the flat run | R14 14d64b3 |
-| Hold at SS and FF, top | slack >= 0 | -19.7 ps SS, -14.8 ps TT, -19.5 ps FF, sign-off; flat run -26.4 ps SS, -35.6 ps FF | R14 14d64b3 |
+| Setup at SS with OCV, top | slack >= 0 | -69.9 ps, sign-off on the routed top (44 endpoints, from `xs_sync` and across the crossbar channel); the block-root gate enable meets it (+20.8 ps, flow extraction) | R15 43a831a |
+| Hold at SS and FF, top | slack >= 0 | +0.2 ps SS, +12.3 ps TT, -10.5 ps FF, sign-off; shift mode -100.8 ps SS from five scan inputs; flat run not repeated (R14: -26.4 ps SS, -35.6 ps FF) | R15 43a831a |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; sign-off sdc check passes | R09; R14; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.2% routed top (86 cells), 0.1% of the block | R13; R14 |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.2% routed top (110 cells); 0.1% of the block in R14, not rerun on R15 | R13; R15 43a831a |
 | Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
 | Channels between tiles | at most 12 um | 6.048 um | R04 5beca2d; R14 |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.443% VDD, 2.212% VSS, summed from the top (1.615%, 1.467%) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R13 e36048e; R14 14d64b3 |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.443% VDD, 2.212% VSS in R14, summed from the top (1.615%, 1.467%) and the tile (0.339%, 0.302%); R15's top alone 1.635% and 1.774% at full load against its 1.9%, sum not rerun; estimate, SRAM abstract model | R13 e36048e; R14 14d64b3; R15 43a831a |
 | Idle and partial-load power | at most 15% and 40% of full load | 2.1% and 31.0% of 72.36 mW standard-cell power of the block; estimate | R14 14d64b3 |
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R14 |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R14 |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R13 |
-| Cells at the top | 17,000 (estimate) | 51,672 routed, 7,087 um2, of them 14,634 buffers | R14 14d64b3 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d |
-| Coverage | 90% of lines and branches | top 100% lines, 98.6% branches; tile 100% and 100% | CI, ab73f93 |
+| Cells at the top | 17,000 (estimate) | 55,972 routed, 7,539 um2, of them 18,881 buffers | R15 43a831a |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI f250a91 |
+| Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI f250a91 |
 
 What is closed: the specification, interface and review table; the RTL of
 both levels at full size with `ENTRIES` = 31, frozen; the reference model,
@@ -65,20 +68,25 @@ the generated cases and the twelve-run bench, which passes with the mutant
 and coverage checks in CI; constraints of both modes at both levels; scan
 chains stitched by location and their shift simulation, which passes on
 both levels' routed databases; the tile from synthesis to GDS and sign-off;
-the top from synthesis to GDS and a full sign-off run; the project's own
+the top from synthesis to GDS and a full sign-off run (R15), with no DRC
+marker in the 250 of 1,248 windows that the deck ran on; the block-root
+gate's enable; the project's own
 scripts (four-state reset simulation, which passes on both routed
 netlists, reset structure check, flat timing across the hierarchy, SLVT
 share and channel widths, summed IR drop, idle and partial-load power
 ratios), each seen to fail on a damaged input.
 
-What is open: the block-root gate's enable, which misses setup by 105.9 ps;
-hold at the top's ports, since the flow's estimates put the clock tree
-232 ps later on average than the extraction does at SS, and its port
-reference about 180 ps later, so that its hold repair leaves the inputs
-short (record R14); the router's markers and the DRC and LVS faults at the left edge,
-which the grid change should remove at the next build; slew after
-routing; the other items in `signoff/pending`; and `make signoff` from a
-clean checkout, which has not been run and takes about 7.5 hours.
+What is open: setup from `xs_sync`, whose hold buffers the shift-mode
+hold pass put on paths that functional setup needs, and across the
+crossbar channel; hold at FF into the landed-word counters; shift hold
+from five scan inputs that have no buffer; the 1,160 exchange bus inputs,
+which reach the tile pins with no buffer; slew on 30 pins; port skew and
+clock slew on a few clock pins; the two router markers next to bank 4;
+a timing ECO on the routed database that does not stop in the resizer
+(record R15); the tile's sign-off run, to be repeated on the changed RTL;
+flat timing, the summed IR drop and the power ratios on R15's databases;
+the other items in `signoff/pending`; and `make signoff` from a clean
+checkout, which has not been run and takes about 7.5 hours.
 
 ### RTL freeze
 
