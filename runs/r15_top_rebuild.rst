@@ -177,10 +177,9 @@ buffering moves:
 The resizer builds the tree of a changed net from the incremental global
 routes once ``global_route -start_incremental`` has run, and those routes
 are not complete on a detailed-routed database. The dry run on R14's
-database had not reached such a net. With no time left in the session for
-another approach, the top's ECO stage went back to the shared marker stage
-with no net to reroute (commit 43a831a), which passes the routed database
-on, and the final stage ran from it.
+database had not reached such a net. The top's ECO stage then went back to
+the shared marker stage with no net to reroute (commit 43a831a), which
+passes the routed database on, and the final stage ran from it.
 
 Final database
 ==============
@@ -250,8 +249,8 @@ The project's own checks on R15's final netlists: the scan shift of the
 top's 40 chains passes, the four-state reset simulation passes (66 of 66),
 and the reset structure check passes after it learned to follow a
 registered gate enable (commit b98d9a8; the damaged copy still fails).
-Flat timing, the summed IR drop, the power runs of the idle and partial
-loads and the targets script were not run on R15, for lack of session time.
+The summed IR drop, the power runs of the idle and partial loads and the
+targets script were not run on R15.
 
 Next
 ====
