@@ -249,8 +249,14 @@ The project's own checks on R15's final netlists: the scan shift of the
 top's 40 chains passes, the four-state reset simulation passes (66 of 66),
 and the reset structure check passes after it learned to follow a
 registered gate enable (commit b98d9a8; the damaged copy still fails).
-The summed IR drop, the power runs of the idle and partial loads and the
-targets script were not run on R15.
+Flat timing (``make flat-timing`` on the sign-off netlists and parasitics,
+both corners and modes) fails: setup -59.5 ps at SS into tile 3's
+configuration read register, hold -31.8 ps at SS and -25.4 ps at FF into
+the tiles' bus capture registers and -11.2 ps at FF out of tile 4, shift
+hold -110.9 ps at SS from the scan inputs; the tile-root enables pass
+(setup +305.7 ps, hold +180.2 ps at worst). The summed IR drop, the power
+runs of the idle and partial loads and the targets script were not run on
+R15.
 
 Next
 ====

@@ -47,8 +47,8 @@ R15's top was built from synthesis to the route stage at commit f250a91
 | --- | --- | --- | --- |
 | Setup at SS with OCV, tile | slack >= 0 | +29.3 ps, sign-off on the routed tile (SIGNOFF PASS) | R09 ab73f93; R13 e36048e |
 | Hold at SS and FF, tile | slack >= 0 | +15.8 ps SS, +8.6 ps FF, sign-off | R09 ab73f93; R13 e36048e |
-| Setup at SS with OCV, top | slack >= 0 | -69.9 ps, sign-off on the routed top (44 endpoints, from `xs_sync` and across the crossbar channel); the block-root gate enable meets it (+20.8 ps, flow extraction) | R15 43a831a |
-| Hold at SS and FF, top | slack >= 0 | +0.2 ps SS, +12.3 ps TT, -10.5 ps FF, sign-off; shift mode -100.8 ps SS from five scan inputs; flat run not repeated (R14: -26.4 ps SS, -35.6 ps FF) | R15 43a831a |
+| Setup at SS with OCV, top | slack >= 0 | -69.9 ps, sign-off on the routed top (44 endpoints, from `xs_sync` and across the crossbar channel); the block-root gate enable meets it (+20.8 ps, flow extraction); flat run -59.5 ps into tile 3 | R15 43a831a |
+| Hold at SS and FF, top | slack >= 0 | +0.2 ps SS, +12.3 ps TT, -10.5 ps FF, sign-off; shift mode -100.8 ps SS from five scan inputs; flat run -31.8 ps SS, -25.4 ps FF into the tiles' bus capture | R15 43a831a |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; sign-off sdc check passes | R09; R14; CI, every commit |
 | SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.2% routed top (110 cells); 0.1% of the block in R14, not rerun on R15 | R13; R15 43a831a |
 | Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
@@ -84,7 +84,8 @@ which reach the tile pins with no buffer; slew on 30 pins; port skew and
 clock slew on a few clock pins; the two router markers next to bank 4;
 a timing ECO on the routed database that does not stop in the resizer
 (record R15); the tile's sign-off run, to be repeated on the changed RTL;
-flat timing, the summed IR drop and the power ratios on R15's databases;
+flat timing across the tile boundary; the summed IR drop and the power
+ratios, not rerun on R15's databases;
 the other items in `signoff/pending`; and `make signoff` from a clean
 checkout, which has not been run and takes about 7.5 hours.
 
