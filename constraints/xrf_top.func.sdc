@@ -16,6 +16,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The tiles' timing views hold their clock tree and bus input paths without
+# the 5% derate that the flat netlist takes (about 5% of 280 ps of tree and
+# 90 ps of input path at SS), so every check at a tile pin gets that much
+# more uncertainty. A pin's uncertainty replaces the clock's, so these are
+# totals.
+set tile_clocks [get_pins u_tile*/exch_clk]
+set_clock_uncertainty -setup [expr {30 + 22}] $tile_clocks
+set_clock_uncertainty -hold  [expr {8 + 22}]  $tile_clocks
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -33,7 +42,11 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without input drivers, because
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------

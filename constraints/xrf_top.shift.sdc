@@ -16,6 +16,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Tile pins take the functional mode's added uncertainty, for the same
+# reason.
+set tile_clocks [get_pins u_tile*/exch_clk]
+set_clock_uncertainty -setup [expr {30 + 22}] $tile_clocks
+set_clock_uncertainty -hold  [expr {8 + 22}]  $tile_clocks
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------

@@ -58,7 +58,17 @@ TAP_DISTANCE   = 25
 # functional mode, which check_setup lists as unconstrained.
 FALSE_PATH_ENDPOINTS = scan_out* u_tile*/scan_in* */SI
 
-FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS ROOT_GATE
+# The tiles' sensor corners, which the input strips leave free
+SENSOR_SIZE    = 12
+
+# Each bus input gets a port buffer in an input strip, and the strip is sized
+# for as many hold cells beside it.
+STRIP_BUFFER      = BUFx2_ASAP7_75t_R
+STRIP_DELAY_CELL  = HB4xp67_ASAP7_75t_R
+STRIP_DELAY_CELLS = 2
+
+FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS ROOT_GATE SENSOR_SIZE STRIP_BUFFER \
+                 STRIP_DELAY_CELL STRIP_DELAY_CELLS
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -118,8 +128,10 @@ ENABLE_TREE_LOADS  = 16
 ENABLE_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 
 # Leaf nets of the tree longer than this get a buffer at each group of
-# their registers (the tree stage's script says why).
-CLOCK_LEAF_SPAN   = 50
+# their registers (the tree stage's script says why). At 50 um, a buffer of
+# g_bank[3].u_lower_select's word gate drove 11 registers 38 um away with
+# edges of 104 ps at TT (run R16).
+CLOCK_LEAF_SPAN   = 30
 CLOCK_LEAF_RADIUS = 25
 CLOCK_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 
@@ -149,10 +161,19 @@ CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CLOCK_PORTS TRUNK_COL
                  BANK_CELL BANK_CLOCK_PIN BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS \
                  BANK_CLOCK_RADIUS CLOCK_WIRE_PS_PER_UM ENABLE_CONE_DEPTH ENABLE_TREE_LOADS \
                  ENABLE_BRANCH_BUFFER CLOCK_GROUPS SDC_SHIFT EARLY_CONE_LEAD \
-                 CLOCK_LEAF_SPAN CLOCK_LEAF_RADIUS CLOCK_LEAF_BUFFER LATE_BRANCH_GAP LATE_GROUP_RADIUS LATE_LEAF_RADIUS
+                 CLOCK_LEAF_SPAN CLOCK_LEAF_RADIUS CLOCK_LEAF_BUFFER LATE_BRANCH_GAP LATE_GROUP_RADIUS LATE_LEAF_RADIUS \
+                 SLEW_MARGIN CAP_MARGIN MAX_WIRE_LENGTH CLOCK_SLEW_LIMIT LIBS_TT
 
-# The tree stage repairs hold in scan shift too.
-CTS_EXTRA_INPUTS = $(SDC_SHIFT)
+# The tree stage repairs hold in scan shift too, and reports the clock slew
+# at TT against the specification's limit (ps).
+CTS_EXTRA_INPUTS = $(SDC_SHIFT) $(SCRIPTS)/clock_slew.tcl
+CLOCK_SLEW_LIMIT = 60
+
+# The tree stage's repair puts repeaters on nets over this length (um), and
+# keeps the slew and capacitance margins of global route. Run R16 left 36
+# pins over the slew limit at sign-off after the length limit was taken out
+# of global route, where each repeater cost a reroute.
+MAX_WIRE_LENGTH = 150
 
 # Hold slack fell by 22 ps at SS and 21 ps at FF from global route to
 # sign-off in run R14, since the extraction differs from the flow's

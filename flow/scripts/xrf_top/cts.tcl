@@ -161,8 +161,31 @@ set columns $::env(TRUNK_COLUMNS)
 set middle  [expr {($spine_y0 + $spine_y1) / 2}]
 set channel [expr {($spine_y1 - $spine_y0) / 8}]
 set taps    {}
+
+# A column buffer whose eighth's centre falls on a bank goes to the middle of
+# the nearest row at the spine's middle instead. Legalized to the row's end
+# beside bank 4, column 4's buffer and the tree buffers around it drew the
+# block's worst drop on VSS (run R16), since the grid's nearest M5 straps
+# stop at the bank's halo.
+proc row_middle {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set distance [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [expr {$distance > 0 ? $centre : $x}]]
+    }
+  }
+  expr {$best eq "" ? $x : [lindex $best 1]}
+}
+
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$spine_x0 + ($spine_x1 - $spine_x0) * (2 * $column + 1) / (2.0 * $columns)}]
+  set x [row_middle $x $middle]
   set column_net [clock_net trunk_column_net_$column]
   drive [place_buffer $::env(TRUNK_BUFFER) trunk_column_$column $x $middle] $trunk_net $column_net
   foreach {side y} [list upper [expr {$spine_y1 - $channel}] lower [expr {$spine_y0 + $channel}]] {
@@ -1013,10 +1036,15 @@ foreach port [all_inputs] {
   }
 }
 
-repair_design
+# Long nets get their repeaters here, where a repeater costs no reroute.
+# Hold repair keeps the setup margin, since the bus inputs' hold cells
+# would otherwise eat the setup slack of the tiles' valid pins.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 detailed_placement
 optimize_mirroring
@@ -1049,9 +1077,27 @@ read_constraints $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_timing $reports/shift_before_repair $corners
+
+# The functional inputs keep the functional repair alone, since their shift
+# budgets are the functional ones. With the scan enable held at 1 this
+# session's timer passes no clock through the clock gates, so the shift
+# budgets count from an ungated register that leads the mean of sign-off's
+# timer by up to 180 ps at FF, and the repair would pad inputs whose shift
+# hold sign-off finds met, at the cost of their setup (in trials of run R17,
+# two hold cells on each tile's valid input, -134 ps of setup, and one on
+# rd1_req_valid, -123 ps).
+set functional_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_in\[\d+\]|scan_en|test_mode|exch_rst_n|fab_rst_n)$} [get_full_name $port]]} {
+    lappend functional_ports $port
+  }
+}
+set_false_path -hold -from $functional_ports
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+unset_path_exceptions -hold -from $functional_ports
 detailed_placement
 estimate_parasitics -placement
 report_corner_timing $reports/shift $corners
@@ -1083,3 +1129,10 @@ if {$slvt > $::env(SLVT_LIMIT)} {
 }
 
 write_db $::env(OUT)/cts.odb
+
+# The clock slew limit holds at the typical corner, which this stage does
+# not load, so a session of its own reports it on the database just written.
+exec env CLOCK_SLEW_DB=$::env(OUT)/cts.odb CLOCK_SLEW_REPORT=$reports/clock_slew_TT.txt \
+  openroad -no_init -no_splash -threads $::env(NUM_THREADS) -exit $::env(SCRIPTS)/clock_slew.tcl \
+  >$::env(OUT)/logs/cts_clock_slew.log 2>@1
+puts [exec tail -n 1 $::env(OUT)/logs/cts_clock_slew.log]

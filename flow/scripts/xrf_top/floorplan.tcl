@@ -119,6 +119,25 @@ set column_tracks [expr {0.5 / 0.036 + (1 - 0.336 / 5.4) / 0.048 + (1 - 1.216 / 
 set column_wires [expr {2 * 138 * 2}]
 set column_width [snap_up [expr {$column_wires / ($column_tracks * 0.5)}] $grid_x]
 
+# Input strips: each bus input of a tile takes a port buffer and up to
+# STRIP_DELAY_CELLS hold cells, in the strip's width under the tile less its
+# sensor corner, at half use of the rows.
+set strip_buffer [[ord::get_db] findMaster $::env(STRIP_BUFFER)]
+set row_height  [microns [$strip_buffer getHeight]]
+set sensor      $::env(SENSOR_SIZE)
+set bus_inputs  0
+foreach mterm [$tile_master getMTerms] {
+  if {[string match bus_* [$mterm getName]] && [$mterm getIoType] eq "INPUT"} {
+    incr bus_inputs
+  }
+}
+set strip_cell_width [expr {[microns [$strip_buffer getWidth]] + \
+  $::env(STRIP_DELAY_CELLS) * [microns [[[ord::get_db] findMaster $::env(STRIP_DELAY_CELL)] getWidth]]}]
+set strip_rows   [expr {int(ceil($bus_inputs * $strip_cell_width / (0.5 * ($tile_width - $sensor))))}]
+set strip_height [snap_up [expr {$strip_rows * $row_height}] $grid_y]
+
+utl::info FLW 208 [format "input strip %.2f um: %d bus inputs a tile need %d rows of %.1f um" \
+  $strip_height $bus_inputs $strip_rows [expr {$tile_width - $sensor}]]
 utl::info FLW 203 [format "channel %.2f um: %.1f tracks/um, %d wires use %.0f %%" \
   $channel_height $channel_tracks $channel_wires \
   [expr {100.0 * $channel_wires / ($channel_tracks * $channel_height)}]]
@@ -142,22 +161,29 @@ set die_width [snap_up [expr {[lindex $tile_x 3] + $tile_width + $edge_x}] $grid
 # stays 0.5 um clear of the tiles' inner edges. The upper tiles keep 1 um, so
 # that their grid halo of 0.5 um leaves the straps at the spine's last rail
 # long enough for its vias.
-set spine_bottom [snap_up [expr {$edge_y + $tile_height + 0.5}] $grid_y]
+set lower_tile_y [expr {$strip_height + $edge_y}]
+set spine_bottom [snap_up [expr {$lower_tile_y + $tile_height + 0.5}] $grid_y]
 set bank_y       [expr {$spine_bottom + $channel_height}]
 set spine_top    [expr {$bank_y + [snap_up $bank_height $grid_y] + $channel_height}]
 set upper_tile_y [snap_up [expr {$spine_top + 1.0}] 0.048]
-set die_height   [snap_up [expr {$upper_tile_y + $tile_height + $edge_y}] 0.27]
+set die_height   [snap_up [expr {$upper_tile_y + $tile_height + $edge_y + $strip_height}] $row_height]
 
 # The core is the whole die, so that the tiles lie inside it, but rows are
-# kept in the spine alone.
+# kept in the spine and the input strips alone.
 initialize_floorplan -site $::env(SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
-remove_rows 0 0 $die_width $spine_bottom
-remove_rows 0 $spine_top $die_width $die_height
+set upper_strip [expr {$die_height - $strip_height}]
+remove_rows 0 $strip_height $die_width $spine_bottom
+remove_rows 0 $spine_top $die_width $upper_strip
 
-utl::info FLW 205 [format "die %.3f x %.3f um, spine %.3f to %.3f um" \
-  $die_width $die_height $spine_bottom $spine_top]
+# The rows at the die edge go too, since their outer rails would lie half
+# outside the die and stay unconnected.
+remove_rows 0 0 $die_width $row_height
+remove_rows 0 [expr {$die_height - $row_height}] $die_width $die_height
+
+utl::info FLW 205 [format "die %.3f x %.3f um, spine %.3f to %.3f um, strips below %.3f and above %.3f um" \
+  $die_width $die_height $spine_bottom $spine_top $strip_height $upper_strip]
 
 # ----------------------------------------------------------------------------
 # Tiles
@@ -168,7 +194,36 @@ utl::info FLW 205 [format "die %.3f x %.3f um, spine %.3f to %.3f um" \
 for {set column 0} {$column < 4} {incr column} {
   set x [lindex $tile_x $column]
   place_fixed [lindex $tiles $column] $x $upper_tile_y R0
-  place_fixed [lindex $tiles [expr {$column + 4}]] $x $edge_y MX
+  place_fixed [lindex $tiles [expr {$column + 4}]] $x $lower_tile_y MX
+}
+
+# ----------------------------------------------------------------------------
+# Sensor corners
+# ----------------------------------------------------------------------------
+
+# Each tile's sensor corner sits at its outer left corner. The strip leaves
+# its width free from the tile to the die edge, with no cells and no M1 to M4
+# there, so that the corner meets the block edge.
+set tech [ord::get_db_tech]
+for {set column 0} {$column < 4} {incr column} {
+  set x0 [lindex $tile_x $column]
+  set x1 [expr {$x0 + $sensor}]
+  foreach {y0 y1} [list 0 $lower_tile_y [expr {$upper_tile_y + $tile_height}] $die_height] {
+    remove_rows $x0 $y0 $x1 $y1
+    odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    foreach layer {M1 M2 M3 M4} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    }
+  }
+}
+
+# Row pieces left of the first corner are too short to reach a strap of the
+# grid, so they go.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < [dbu 5.4]} {
+    odb::dbRow_destroy $row
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -185,6 +240,21 @@ for {set column 0} {$column < 4} {incr column} {
   place_fixed [lindex $banks [expr {2 * $column}]] $left_x $bank_y MY
   place_fixed [lindex $banks [expr {2 * $column + 1}]] $right_x $bank_y R0
   lappend groups [list $left_x [expr {$right_x + $bank_width}]]
+}
+
+# No M5 along a bank's pin edge: the one router marker of run R16 was a V4
+# via that a passing net dropped 0.05 um from bank 4's edge, between two of
+# its pins, where the via's M4 pad came too close to the bank's obstruction.
+# Pins are still reached on M4 and from M3.
+set pin_halo 0.096
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex $groups $column] left_x right_end
+  set edges [list [expr {$left_x + $bank_width}] [expr {$left_x + $bank_width + $pin_halo}] \
+                  [expr {$right_end - $bank_width - $pin_halo}] [expr {$right_end - $bank_width}]]
+  foreach {x0 x1} $edges {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] [dbu $x0] [dbu $bank_y] \
+      [dbu $x1] [dbu [expr {$bank_y + $bank_height}]]
+  }
 }
 
 # ----------------------------------------------------------------------------

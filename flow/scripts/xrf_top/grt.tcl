@@ -100,6 +100,22 @@ read_constraints $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 report_corner_timing $reports/shift_before_repair $corners
 
+# The functional inputs keep the functional repair alone, since their shift
+# budgets are the functional ones. With the scan enable held at 1 this
+# session's timer passes no clock through the clock gates, so the shift
+# budgets count from an ungated register that leads the mean of sign-off's
+# timer by up to 180 ps at FF, and the repair would pad inputs whose shift
+# hold sign-off finds met, at the cost of their setup (in trials of run R17,
+# two hold cells on each tile's valid input, -134 ps of setup, and one on
+# rd1_req_valid, -123 ps).
+set functional_ports {}
+foreach port [all_inputs -no_clocks] {
+  if {![regexp {^(scan_in\[\d+\]|scan_en|test_mode|exch_rst_n|fab_rst_n)$} [get_full_name $port]]} {
+    lappend functional_ports $port
+  }
+}
+set_false_path -hold -from $functional_ports
+
 # With the shift enable held at 1, this session's timer drops the hold
 # checks at the scan flops' SI pins, which the sign-off timer keeps: in run
 # R15 five scan inputs wired straight to their first flop missed shift hold
@@ -129,6 +145,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 unset_path_exceptions -hold -to $functional_inputs
 unset_path_exceptions -hold -from [get_ports scan_en]
+unset_path_exceptions -hold -from $functional_ports
 set_case_analysis 1 [get_ports scan_en]
 read_constraints $::env(SDC_SHIFT)
 set_propagated_clock [all_clocks]

@@ -12,6 +12,14 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# global_connect passes over instances that are kept from repair, so the
+# port buffers are kept only now.
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
@@ -70,11 +78,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 
 # The tiles bring their own grid up to M6 stripes, which the M7 straps meet.
-# Their halos reach the die edge and the middle of the gaps between tiles,
-# so that the spine's M1 to M6 stay out of the margins around them. A halo is
-# given in the tile's own frame, inner edge second, outer edge last.
+# Their halos reach the middle of the gaps between tiles and stop just short
+# of the input strips, so that the strips keep their rails and the spine's
+# M1 to M6 stay out of the margins around the tiles. A halo is given in the
+# tile's own frame, inner edge second, outer edge last.
 define_pdn_grid -name tiles -macro -cells xrf_tile -voltage_domains CORE \
-  -halo {3.1 0.5 3.1 1.1}
+  -halo {3.1 0.5 3.1 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # The banks' M4 rails meet the spine's M5 straps.

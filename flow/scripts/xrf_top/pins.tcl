@@ -49,10 +49,7 @@ proc place_side {pins edge y_low y_high} {
 # Exchange buses
 # ----------------------------------------------------------------------------
 
-# Each bus pin sits on the die edge straight outside its tile pin, on M5, so
-# that the wire between them is one short M5 segment. The bus nets are kept
-# from port buffering and repair, since a buffer could only go in the spine
-# and the net would then cross the tile twice.
+# Each bus pin sits on the die edge straight outside its tile pin, on M5.
 for {set i 0} {$i < 8} {incr i} {
   set tile [$block findInst u_tile$i]
   set y [expr {$i < 4 ? $die_height : 0}]
@@ -65,9 +62,81 @@ for {set i 0} {$i < 8} {incr i} {
     set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     place_pin -pin_name $port -layer M5 -location [list $x $y] \
       -pin_size {0.024 0.192} -force_to_die_boundary
-    [$iterm getNet] setDoNotTouch 1
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers in the input strips
+# ----------------------------------------------------------------------------
+
+# Each bus input drives one buffer in the strip's outer row, right under its
+# port and in bit order, and the buffer drives the tile pin. The port's net
+# and the buffer are kept from repair (the buffer once the power grid has
+# connected it), so that placement and buffering leave them as they are. The
+# hold cells that the bus inputs need go on the net to the tile pin and are
+# legalized into the strip beside it.
+proc edge_row {y} {
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == [ord::microns_to_dbu $y]} {
+      lappend found $row
+    }
+  }
+  return $found
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(STRIP_BUFFER)]
+set row_height    [ord::dbu_to_microns [$buffer_master getHeight]]
+set port_buffers  0
+for {set i 0} {$i < 8} {incr i} {
+  set tile [$block findInst u_tile$i]
+  set rows [edge_row [expr {$i < 4 ? $die_height - 2 * $row_height : $row_height}]]
+  set used [dict create]
+  set inputs {}
+  foreach iterm [$tile getITerms] {
+    if {[string match bus_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal]} {
+      lappend inputs [list [[$iterm getBBox] xMin] $iterm]
+    }
+  }
+  foreach pair [lsort -integer -index 0 $inputs] {
+    set iterm [lindex $pair 1]
+    set net  [$iterm getNet]
+    set port [[lindex [$net getBTerms] 0] getName]
+    set box  [$iterm getBBox]
+    set x    [expr {([$box xMin] + [$box xMax] - [$buffer_master getWidth]) / 2}]
+    set row  ""
+    foreach candidate $rows {
+      set row_box [$candidate getBBox]
+      if {$x >= [$row_box xMin] && $x + [$buffer_master getWidth] <= [$row_box xMax]} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      utl::error FLW 220 "no strip row under the port $port"
+    }
+    set name     [string map {[ _ ] {}} $port]
+    set buffer   [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    $iterm disconnect
+    $iterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    if {![dict exists $used $row]} {
+      dict set used $row [row_intervals $row]
+    }
+    set intervals [dict get $used $row]
+    set row_box   [$row getBBox]
+    set placed [seed_in_row $buffer $row $intervals $x \
+      [ord::dbu_to_microns [$row_box xMin]] [ord::dbu_to_microns [$row_box xMax]]]
+    if {$placed eq ""} {
+      utl::error FLW 221 "no room in the strip row under the port $port"
+    }
+    dict set used $row $placed
+    $net setDoNotTouch 1
+    incr port_buffers
+  }
+}
+utl::info FLW 222 "$port_buffers port buffers of $::env(STRIP_BUFFER) in the input strips"
 
 # ----------------------------------------------------------------------------
 # Exchange clock and reset
