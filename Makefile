@@ -394,5 +394,8 @@ signoff: build-tile
 	$(MAKE) targets || failed=1; \
 	exit $$failed
 
+include flow/handoff.mk
+include flow/clock.mk
+
 clean:
 	rm -rf $(BUILD)/xrf_tile $(BUILD)/xrf_top $(BUILD)/signoff
