@@ -7,12 +7,26 @@ set die   [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-# The spine is where the rows are.
+# The spine is where the rows between the two tile rows are.
+set lower_tiles 0
+set upper_tiles $die_height
+for {set i 0} {$i < 8} {incr i} {
+  set box [[$block findInst u_tile$i] getBBox]
+  if {$i < 4} {
+    set upper_tiles [expr {min($upper_tiles, [ord::dbu_to_microns [$box yMin]])}]
+  } else {
+    set lower_tiles [expr {max($lower_tiles, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
 set spine_bottom $die_height
 set spine_top    0
 foreach row [$block getRows] {
-  set spine_bottom [expr {min($spine_bottom, [ord::dbu_to_microns [[$row getBBox] yMin]])}]
-  set spine_top    [expr {max($spine_top, [ord::dbu_to_microns [[$row getBBox] yMax]])}]
+  set y0 [ord::dbu_to_microns [[$row getBBox] yMin]]
+  set y1 [ord::dbu_to_microns [[$row getBBox] yMax]]
+  if {$y0 >= $lower_tiles && $y1 <= $upper_tiles} {
+    set spine_bottom [expr {min($spine_bottom, $y0)}]
+    set spine_top    [expr {max($spine_top, $y1)}]
+  }
 }
 
 # Port bits in ascending bit order
