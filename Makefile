@@ -20,7 +20,13 @@ SIGNOFF      = signoff run -j $(CORES)
 
 ci: test
 
-test: model bench mutants tile-place top-synth early floorplan-check scan-check
+# The cases come first, since the benches read them. The simulations and
+# the flow through placement then run side by side.
+test: model
+	$(MAKE) -j 3 --output-sync=target test-parts
+
+.PHONY: test-parts
+test-parts: bench mutants tile-place top-synth early floorplan-check scan-check
 
 # ----------------------------------------------------------------------------
 # Reference model and bench
@@ -47,7 +53,7 @@ mutants:
 tile-place:
 	$(MAKE) -C flow LEVEL=xrf_tile BUILD=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=place place views image
 
-top-synth:
+top-synth: tile-place
 	$(MAKE) -C flow LEVEL=xrf_top BUILD=$(abspath $(BUILD)) NUM_THREADS=$(NUM_THREADS) TILE_VIEW_SOURCE=place synth
 
 early: tile-place top-synth
@@ -170,21 +176,22 @@ POWER_REPORTS  = --full $(REPORTS)/xrf_top/report.json --idle $(REPORTS)/xrf_top
 
 .PHONY: power-loads targets targets-damaged
 
-# The power check of both levels on the idle and partial-load bench runs,
-# each over the window that the run prints. Full load comes from each
-# level's sign-off run.
+# The power and static drop checks of both levels on the idle and
+# partial-load bench runs, each over the window that the run prints. Full
+# load comes from each level's sign-off run. The top's runs count every tile
+# at the tile's full-load power, so their drops are upper bounds.
 power-loads: power-loads-top power-loads-tile
 
 power-loads-top:
-	$(SIGNOFF) signoff/xrf_top.toml --only power -D power_run=idle -D power_from=idle_start_ns \
+	$(SIGNOFF) signoff/xrf_top.toml --only power,ir -D power_run=idle -D power_from=idle_start_ns \
 	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_top.idle
-	$(SIGNOFF) signoff/xrf_top.toml --only power -D power_run=partial -D power_from=partial_start_ns \
+	$(SIGNOFF) signoff/xrf_top.toml --only power,ir -D power_run=partial -D power_from=partial_start_ns \
 	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_top.partial
 
 power-loads-tile:
-	$(SIGNOFF) signoff/xrf_tile.toml --only power -D power_run=idle -D power_from=idle_start_ns \
+	$(SIGNOFF) signoff/xrf_tile.toml --only power,ir -D power_run=idle -D power_from=idle_start_ns \
 	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_tile.idle
-	$(SIGNOFF) signoff/xrf_tile.toml --only power -D power_run=partial -D power_from=partial_start_ns \
+	$(SIGNOFF) signoff/xrf_tile.toml --only power,ir -D power_run=partial -D power_from=partial_start_ns \
 	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_tile.partial
 
 targets:
@@ -391,11 +398,13 @@ signoff: build-tile
 	wait $$top || true; tail -n 4 $(REPORTS)/signoff-top.log; \
 	[ "$$(cat $(REPORTS)/signoff-top.rc)" = 0 ] || failed=1; \
 	$(MAKE) flat-timing FLAT_THREADS=4 || failed=1; \
+	$(MAKE) power-workloads POWER_JOBS=4 || failed=1; \
 	$(MAKE) targets || failed=1; \
 	exit $$failed
 
 include flow/handoff.mk
 include flow/clock.mk
+include flow/power.mk
 
 clean:
 	rm -rf $(BUILD)/xrf_tile $(BUILD)/xrf_top $(BUILD)/signoff

@@ -5,6 +5,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -95,7 +96,7 @@ def power_run(report, path):
     start, end = float(windows[0].group(1)), float(windows[0].group(2))
     if abs((end - start) - figure(check, path, "workload_ns")) > 1.0:
         raise Unreadable("%s: workload_ns does not match the window %g to %g ns" % (path, start, end))
-    return check, match.group(1), "%s, %g to %g ns, corner %s" % (match.group(1), start, end, match.group(3))
+    return check, match.group(1), "%s, %g to %g ns, corner %s" % (match.group(1), start, end, match.group(3)), (start, end)
 
 
 # ----------------------------------------------------------------------------
@@ -104,7 +105,7 @@ def power_run(report, path):
 
 def level_drops(path, top):
     report = load_report(path, top)
-    _, run, window = power_run(report, path)
+    _, run, window, _ = power_run(report, path)
     if run != RUNS["full"]:
         raise Unreadable("%s: power comes from the run %s, not %s" % (path, run, RUNS["full"]))
     # A level's drop over its own share reads 'open' where signoff/pending
@@ -159,7 +160,7 @@ def summed_ir(arguments, results):
 # up to the total, or the figures mean something else than assumed here.
 def cell_power(path, load, top):
     report = load_report(path, top)
-    check, run, window = power_run(report, path)
+    check, run, window, bounds = power_run(report, path)
     if run != RUNS[load]:
         raise Unreadable("%s: power comes from the run %s, not %s" % (path, run, RUNS[load]))
     values = {name: figure(check, path, name + "_power_mw")
@@ -169,25 +170,100 @@ def cell_power(path, load, top):
         raise Unreadable("%s: power groups add up to %g mW, power_mw is %g mW" % (path, sum(values.values()), total))
     cells = total - values["macro"] - values["pad"]
     print("INFO  %-24s %s: %.4f mW cells of %.4f mW, %s" % ("power/" + top + "/" + load, path, cells, total, window))
-    return cells, report.get("inputs", {})
+    return cells, report.get("inputs", {}), bounds
 
 
-# The top counts each tile at its own full-load power, whatever the run, so
-# the tiles' cells are added from the tile's own runs. The tile is measured
-# as tile 0 of the top's bench. In the partial-load run buses 0 and 5 are
-# kept, so two tiles count at that run's power and the six others at idle
-# power, since their programs are empty and their root gates stay closed.
-TILES = 8
-PARTIAL_KEPT = 2
+# Signoff counts each tile copy at the tile run's full-load power, whatever
+# the top's run, and measures the tile as tile 0 of the top's bench. The
+# workload power report measures every copy from its own activity in each
+# run, with the final netlists linked flat. A copy whose every net has tile
+# 0's toggle count and high time counts at the tile run's power of that load,
+# and any other copy at its own measured power.
+TILES = ["u_tile%d" % index for index in range(8)]
+PARTS = ["top"] + TILES + ["banks"]
+PARTS_REPORT = "workload_power"
+
+# The flat measurement and signoff must agree on the top's cells and on
+# tile 0 within this share of the part's full-load power. The tile run loads
+# each tile output with the 10 fF of its port budget, more than the top's
+# wires, which in run R16 puts tile 0 about 2% above its flat figure.
+AGREEMENT_PCT = 3.0
 
 
-def block_cells(top_cells, tile_cells):
-    return {
-        "full": top_cells["full"] + TILES * tile_cells["full"],
-        "idle": top_cells["idle"] + TILES * tile_cells["idle"],
-        "partial": top_cells["partial"] + PARTIAL_KEPT * tile_cells["partial"]
-                   + (TILES - PARTIAL_KEPT) * tile_cells["idle"],
-    }
+def load_parts(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Unreadable("%s: %s" % (path, error))
+    if not isinstance(report, dict) or report.get("report") != PARTS_REPORT:
+        raise Unreadable("%s: not a %s report" % (path, PARTS_REPORT))
+    loads = report.get("loads")
+    if not isinstance(loads, dict) or sorted(loads) != sorted(RUNS):
+        raise Unreadable("%s: loads are %s, expected %s" % (path, sorted(loads or {}), sorted(RUNS)))
+    parts = {}
+    for load, entry in loads.items():
+        if entry.get("run") != RUNS[load]:
+            raise Unreadable("%s: %s comes from the run %s, not %s" % (path, load, entry.get("run"), RUNS[load]))
+        window = entry.get("window_ns")
+        if not isinstance(window, list) or len(window) != 2:
+            raise Unreadable("%s: %s has no window" % (path, load))
+        figures = entry.get("parts", {})
+        if sorted(figures) != sorted(PARTS):
+            raise Unreadable("%s: %s holds parts %s, expected %s" % (path, load, sorted(figures), PARTS))
+        parts[load] = {"window": tuple(float(value) for value in window), "power": {}, "unlike": {}}
+        for name in PARTS:
+            value = figures[name].get("power_mw")
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
+                raise Unreadable("%s: %s has no power_mw for %s" % (path, load, name))
+            parts[load]["power"][name] = float(value)
+        for name in TILES:
+            unlike = figures[name].get("nets_unlike_u_tile0")
+            if isinstance(unlike, bool) or not isinstance(unlike, int) or unlike < 0:
+                raise Unreadable("%s: %s has no count nets_unlike_u_tile0 for %s" % (path, load, name))
+            parts[load]["unlike"][name] = unlike
+    inputs = report.get("inputs")
+    if not isinstance(inputs, dict):
+        raise Unreadable("%s: no inputs" % path)
+    return parts, inputs
+
+
+def block_cells(top_cells, tile_cells, parts):
+    block = {}
+    counted = {}
+    for load in RUNS:
+        alike = [name for name in TILES if parts[load]["unlike"][name] == 0]
+        block[load] = top_cells[load] + len(alike) * tile_cells[load] \
+            + sum(parts[load]["power"][name] for name in TILES if name not in alike)
+        counted[load] = alike
+    return block, counted
+
+
+# The flat measurement against the signoff runs: the same windows and
+# databases, and the same power where both measure a part
+def parts_agree(parts, inputs, windows, level_inputs, top_cells, tile_cells, results):
+    problems = []
+    for load in RUNS:
+        for top, window in windows[load].items():
+            if any(abs(a - b) > 0.01 for a, b in zip(parts[load]["window"], window)):
+                problems.append("%s window %g to %g ns, the %s run's %g to %g ns"
+                                % (load, parts[load]["window"][0], parts[load]["window"][1], top, *window))
+    for top, files in level_inputs.items():
+        for name, digest in files.items():
+            if name.endswith(".odb") and inputs.get(name) != digest:
+                problems.append("%s is not the one that the %s full-load run read" % (name, top))
+    if problems:
+        results.add("power/parts", False, "; ".join(problems))
+        return False
+
+    for part, signed, measured in (("top", top_cells, "top"), ("xrf_tile", tile_cells, "u_tile0")):
+        worst = max(abs(parts[load]["power"][measured] - signed[load]) for load in RUNS)
+        limit = AGREEMENT_PCT / 100.0 * signed["full"]
+        results.add("power/parts/" + part, worst <= limit,
+                    "%s measured flat against signoff: %s, largest difference %.4f mW, at most %.4f mW (%g%% of full load)"
+                    % (measured, ", ".join("%s %.4f/%.4f mW" % (load, parts[load]["power"][measured], signed[load])
+                                           for load in RUNS), worst, limit, AGREEMENT_PCT))
+    return True
 
 
 # The three runs must have read the same database and sources
@@ -209,21 +285,45 @@ def same_inputs(inputs, results):
 def power_ratios(arguments, results):
     cells = {"xrf_top": {}, "xrf_tile": {}}
     inputs = {}
+    windows = {load: {} for load in RUNS}
+    full_inputs = {}
     for top, prefix in (("xrf_top", ""), ("xrf_tile", "tile_")):
         for load in ("full", "idle", "partial"):
             try:
-                cells[top][load], level_inputs = cell_power(getattr(arguments, prefix + load), load, top)
+                cells[top][load], level_inputs, window = cell_power(getattr(arguments, prefix + load), load, top)
+                windows[load][top] = window
                 if top == "xrf_top":
                     inputs[load] = level_inputs
+                if load == "full":
+                    full_inputs[top] = level_inputs
             except Unreadable as error:
                 results.add("power/%s/%s" % (top, load), False, str(error))
     if len(inputs) == 3:
         same_inputs(inputs, results)
-    if any(len(loads) != 3 for loads in cells.values()):
+
+    parts = None
+    if not arguments.parts:
+        results.add("power/parts", False, "no workload power report: give --parts or TARGETS_POWER_PARTS")
+    else:
+        try:
+            parts, parts_inputs = load_parts(arguments.parts)
+            print("INFO  %-24s %s" % ("power/parts", arguments.parts))
+        except Unreadable as error:
+            results.add("power/parts", False, str(error))
+    if parts is None or any(len(loads) != 3 for loads in cells.values()):
+        return
+    if not parts_agree(parts, parts_inputs, windows, full_inputs, cells["xrf_top"], cells["xrf_tile"], results):
         return
 
-    block = block_cells(cells["xrf_top"], cells["xrf_tile"])
+    block, counted = block_cells(cells["xrf_top"], cells["xrf_tile"], parts)
+    for load in RUNS:
+        own = [name for name in TILES if name not in counted[load]]
+        print("INFO  %-24s %s at the tile run's %.4f mW; %s" % (
+            "power/tiles/" + load, " ".join(counted[load]), cells["xrf_tile"][load],
+            ", ".join("%s %.4f mW measured" % (name, parts[load]["power"][name]) for name in own) or "no other copy"))
     print("INFO  %-24s %s" % ("power/block", ", ".join("%s %.4f mW" % item for item in sorted(block.items()))))
+    print("INFO  %-24s %s, Liberty only and outside the ratios (estimate, SRAM abstract model)" % (
+        "power/banks", ", ".join("%s %.4f mW" % (load, parts[load]["power"]["banks"]) for load in RUNS)))
     if block["full"] <= 0.0:
         results.add("power/full", False, "full-load standard-cell power is %g mW" % block["full"])
         return
@@ -252,6 +352,8 @@ def main():
     power.add_argument("--tile-full", default="build/signoff/xrf_tile/report.json")
     power.add_argument("--tile-idle", default="build/signoff/xrf_tile.idle/report.json")
     power.add_argument("--tile-partial", default="build/signoff/xrf_tile.partial/report.json")
+    power.add_argument("--parts", default=os.environ.get("TARGETS_POWER_PARTS"),
+                       help="workload power report of checks/workload_power.py")
     arguments = parser.parse_args()
 
     results = Results()

@@ -110,6 +110,45 @@ def good_reports():
         "tile_idle": report("xrf_tile", {"power": power_check("test=idle", IDLE_WINDOW, TILE_IDLE_GROUPS)}),
         "tile_partial": report("xrf_tile", {
             "power": power_check("test=partial", PARTIAL_WINDOW, TILE_PARTIAL_GROUPS)}),
+        "parts": parts_report(),
+    }
+
+
+# The workload power report: each part of the top from the flat run. Its
+# top and tile 0 match the signoff reports above. At full load the other
+# copies carry other data, and at partial load copy 5 is the other kept one
+# and the rest see only their bus pins toggle.
+TILES = ["u_tile%d" % index for index in range(8)]
+FULL_TILES    = [3.6, 3.58, 3.62, 3.59, 3.61, 3.6, 3.6, 3.6]
+IDLE_TILES    = [0.32] * 8
+PARTIAL_TILES = [2.4, 0.33, 0.33, 0.33, 0.33, 2.41, 0.33, 0.33]
+FULL_UNLIKE    = [0, 2210, 2305, 2187, 2264, 2231, 2290, 2248]
+IDLE_UNLIKE    = [0] * 8
+PARTIAL_UNLIKE = [0, 14820, 14820, 14820, 14820, 2219, 14820, 14820]
+BANKS_MW = {"full": 23.3, "idle": 1.0, "partial": 8.1}
+
+
+def parts_load(run, window, groups, tiles, unlike, banks):
+    parts = {"top": {"power_mw": sum(value for name, value in groups.items() if name not in ("macro", "pad"))}}
+    for name, power, count in zip(TILES, tiles, unlike):
+        parts[name] = {"power_mw": power, "nets_unlike_u_tile0": count}
+    parts["banks"] = {"power_mw": banks}
+    return {"run": run, "window_ns": [window[0], window[1]], "parts": parts}
+
+
+def parts_report(odb_hash="4f1c"):
+    loads = {
+        "full": parts_load("test=workload", FULL_WINDOW, FULL_GROUPS, FULL_TILES, FULL_UNLIKE, BANKS_MW["full"]),
+        "idle": parts_load("test=idle", IDLE_WINDOW, IDLE_GROUPS, IDLE_TILES, IDLE_UNLIKE, BANKS_MW["idle"]),
+        "partial": parts_load("test=partial", PARTIAL_WINDOW, PARTIAL_GROUPS, PARTIAL_TILES, PARTIAL_UNLIKE,
+                              BANKS_MW["partial"]),
+    }
+    return {
+        "report": "workload_power",
+        "generated_by": SCRIPT,
+        "corner": "TT",
+        "inputs": {"build/xrf_top/final.odb": odb_hash * 16, "build/xrf_tile/final.odb": odb_hash * 16},
+        "loads": loads,
     }
 
 
@@ -155,6 +194,25 @@ def damaged_reports(good):
     # Partial load measured on another database
     damaged["top_partial_other_database"] = report("xrf_top", {
         "power": power_check("test=partial", PARTIAL_WINDOW, PARTIAL_GROUPS)}, odb_hash="77d0")
+
+    # Six unkept copies that burn 3.0 mW each at partial load bring the block
+    # to 9.4 + 2.4 + 2.41 + 6 x 3.0 = 32.21 mW of 56.6 mW, 56.9%
+    busy = copy.deepcopy(good["parts"])
+    for name in TILES:
+        if name not in ("u_tile0", "u_tile5"):
+            busy["loads"]["partial"]["parts"][name]["power_mw"] = 3.0
+    damaged["parts_partial_high"] = busy
+
+    # Tile 0 measured flat at 4.0 mW at full load, 11% above the tile run
+    apart = copy.deepcopy(good["parts"])
+    apart["loads"]["full"]["parts"]["u_tile0"]["power_mw"] = 4.0
+    damaged["parts_tile_apart"] = apart
+
+    # The flat run read another database, and counted idle from another time
+    damaged["parts_other_database"] = parts_report(odb_hash="77d0")
+    shifted = copy.deepcopy(good["parts"])
+    shifted["loads"]["idle"]["window_ns"] = [IDLE_WINDOW[0] + 100.0, IDLE_WINDOW[1] + 100.0]
+    damaged["parts_idle_window"] = shifted
     return damaged
 
 
