@@ -66,7 +66,7 @@ proc swap_candidates {pins check} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $name]} {
+    if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $name]} {
       continue
     }
     if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]
