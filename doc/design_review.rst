@@ -77,7 +77,8 @@ The faults are listed in the following table. Bench runs are named by their
      - serious
      - The banks form a row between two crossbar channels of about 25 um,
        kept under 70% of their horizontal tracks. The die grows to about
-       402 x 232 um.
+       402 x 232 um in the plan, and to 471.744 x 257.04 um as built (run
+       R17), with the tiles at their final outline and the input strips.
      - the top's first global-route congestion map in the run records
    * - 6
      - A register added only on the long span from tile 0 to bank 6 makes a

@@ -6,11 +6,11 @@
 Dingo-XRF integration notes
 ==============================
 
-Dingo-XRF is the exchange receive filter and multicast lander of one
-cluster, delivered as one hardened block (``xrf_top``) of about
-402 x 232 um that holds eight filter tiles and eight landing banks. Its
-ports and registers are specified in *Dingo-XRF interface and programming*,
-and its port budgets in *Dingo-XRF block specification*, section 6.
+Dingo-XRF is the exchange receive filter and multicast lander of one cluster,
+delivered as one hardened block (``xrf_top``) of 471.744 x 257.04 um (run R17)
+that holds eight filter tiles and eight landing banks. Its ports and registers
+are specified in *Dingo-XRF interface and programming*, and its port budgets
+in *Dingo-XRF block specification*, section 6.
 
 1. Clocks and resets
 ====================
@@ -34,26 +34,105 @@ only, and every OKAY transfer has wait states. The interconnect must return
 the slave's ``ahb_hreadyout`` to it on ``ahb_hready``. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
 
-3. Power and bumps
+3. Outline and pins
+===================
+
+The block is a rectangle with its origin at the lower left corner. Its
+floorplan is given in *Dingo-XRF block specification*, section 7, and the
+positions below are those of run R17 in block coordinates.
+
+3.1 Pins
+--------
+
+Each exchange bus enters at the die edge straight outside its tile, tiles 0
+to 3 on the top edge and tiles 4 to 7 on the bottom edge. The signal pins
+are placed as in the following table.
+
+======  =====  ==============================================  =====================================
+Edge    Layer  Ports                                           Position (um)
+======  =====  ==============================================  =====================================
+Top     M5     ``xb0_*``                                       x 16.140 to 112.476
+Top     M5     ``xb1_*``                                       x 134.508 to 230.844
+Top     M5     ``xb2_*``                                       x 252.876 to 349.212
+Top     M5     ``xb3_*``                                       x 371.244 to 467.580
+Top     M5     ``exch_clk``, ``exch_rst_n``                    x 235.884, 236.892
+Bottom  M5     ``xb4_*`` to ``xb7_*``                          x as ``xb0_*`` to ``xb3_*``
+Left    M4     ``xs_sync``                                     y 195.324
+Left    M4     ``ahb_*``, ``fab_clk``, ``fab_rst_n``           y 194.844 to 147.852
+Left    M4     ``rd0_*``                                       y 147.372 to 78.348
+Left    M4     ``scan_in``, ``scan_out`` of chains 0 to 7,     y 77.868 to 61.740
+               16 to 23 and 39
+Right   M4     ``scan_en``, ``test_mode``                      y 195.228, 194.508
+Right   M4     ``rd1_*``                                       y 193.788 to 94.284
+Right   M4     ``scan_in``, ``scan_out`` of chains 8 to 15     y 93.612 to 61.836
+               and 24 to 38
+======  =====  ==============================================  =====================================
+
+The 145 pins of each bus run from left to right as bits 0 to 63 of ``data``,
+bits 0 to 7 of ``check``, ``valid``, bits 64 to 127 of ``data`` and bits 8 to
+15 of ``check``, in ascending bit order and about 0.67 um apart. Each feeds
+one port buffer in the block's input strip just inside it. The pins on each
+side run from the top down in the order of the table, by name and bit within a
+group and chain by chain with the input first among the scan ports. The side pins stay
+within the spine's height (60.48 to 196.56 um). The left side has 274 pins
+about 0.49 um apart and the right side 190 pins about 0.71 um apart. An M5 pin is 0.024 um wide and 0.192 um deep, and an M4 pin 0.192 um
+deep and 0.024 um wide. VDD and VSS are the M9 straps given in section 4.
+
+3.2 Sensor corners
+------------------
+
+Each tile gives up a 12 x 12 um corner at its outer left corner to the analog
+team's thermal and droop sensor, and the block's input strip leaves the same
+width free from the tile to the die edge. This makes four corners along the
+block's top edge and four along its bottom edge, each at the left end of its
+tile and each reaching the die edge. They hold no cells and no metal on M1 to
+M4. The tile may route on M5 and M6 over its part, the block may route on M5
+and above over the strip's part, and the block's M7 straps and power mesh run
+above both. The block has no ports for the sensors, and their connection is
+not part of this block. The corners are given in the following table, and the
+LEF gives both parts of each as obstructions of their own.
+
+======  ======  ===================  ===================  ======================
+Tile    Edge    x (um)               y (um)               Tile's own corner
+======  ======  ===================  ===================  ======================
+0       top     2.160 to 14.160      241.728 to 257.040   y 241.728 to 253.728
+1       top     120.528 to 132.528   241.728 to 257.040   y 241.728 to 253.728
+2       top     238.896 to 250.896   241.728 to 257.040   y 241.728 to 253.728
+3       top     357.264 to 369.264   241.728 to 257.040   y 241.728 to 253.728
+4       bottom  2.160 to 14.160      0 to 15.240          y 3.240 to 15.240
+5       bottom  120.528 to 132.528   0 to 15.240          y 3.240 to 15.240
+6       bottom  238.896 to 250.896   0 to 15.240          y 3.240 to 15.240
+7       bottom  357.264 to 369.264   0 to 15.240          y 3.240 to 15.240
+======  ======  ===================  ===================  ======================
+
+4. Power and bumps
 ==================
 
-The block takes VDD and VSS from a bump array at 50 um pitch over its whole
-area, with VDD and VSS alternating. Its own M8 and M9 mesh lands on the bumps,
-so the chip's bump map must keep this pitch and alternation over the block.
-The block's IR limit assumes that each bump is fed at the M9 straps under
-its landing pad. The block routes signals up to M7 and power on M8 and M9
-over all of its area, so chip signals are not routed across it.
+The block takes VDD and VSS from a bump array over its whole area. Its own M8
+and M9 mesh lands on the bumps, so the chip's bump map must keep the array
+of the following table over the block.
 
-4. Sensor corners
-=================
+==============  ==============================================================
+Item            Value
+==============  ==============================================================
+Pitch           50 um in both directions
+Array           10 columns by 5 rows, 50 bumps, centred on the block
+First bump      VDD at x 10.872, y 28.52 um, the lower left bump
+Last bump       VSS at x 460.872, y 228.52 um, the upper right bump
+Rails           VDD and VSS alternate along the rows and the columns, VDD
+                where the column and row numbers add up to an even number
+Landing pad     16 um across
+Feed points     three points 6 um apart, centred on the bump, along each M9
+                strap of its rail under its pad, 150 for VDD and 144 for VSS
+==============  ==============================================================
 
-Each tile gives up a 12 x 12 um corner at its outer left corner to the
-analog team's thermal and droop sensor. This makes four corners along the
-block's top edge and four along its bottom edge, each at the left end of its
-tile. They hold no cells and no metal on M1 to M4. The tile may route on M5
-and M6 over them, and the block's M7 straps and power mesh run above. The
-block has no ports for the sensors, and their connection is not part of
-this block. The LEF gives the exact positions.
+The M9 straps are 1.6 um wide, one of each rail every 10 um. Under each bump
+column a VDD strap lies 2.5 um left of the bump centre and a VSS strap 2.5 um
+right of it, so each pad covers straps of its own rail, two of them except
+for the two VSS bumps of the first column, which have one. The block's IR
+limit assumes that each bump is fed at these points. The block routes
+signals up to M7 and power on M8 and M9 over all of its area, so chip
+signals are not routed across it.
 
 5. Test
 =======
@@ -70,8 +149,9 @@ internal resets from the reset pins. Only these two modes are timed.
 6. Hand-off views
 =================
 
-The Makefile builds the views of the following table for the block, and the
-same views of the tile as its abstract. None of them has been built yet.
+``make handoff`` builds the views of the following table for the block, and
+the same views of the tile as its abstract. It has built them from the final
+databases of run R16.
 
 ===========  ================================================================
 View         Content
@@ -82,8 +162,10 @@ Liberty      timing at the pins, at the sign-off corners
 Netlist      final gate-level Verilog
 SPEF         parasitics extracted from the final layout
 SDC          constraints for the modes func and shift
-Reports      power and static IR drop at full load, partial load and idle
 ===========  ================================================================
+
+Power and static IR drop are reported for the block at full load, partial
+load and idle, outside the views.
 
 The block's timing on the paths into and out of the banks rests on the
 SRAM's typical-only model, so its figures on those paths are estimates.

@@ -20,10 +20,11 @@ filter tile (``xrf_tile``) under a block top (``xrf_top``). What is seen at
 its ports and registers is specified in *Dingo-XRF interface and
 programming*, and the tile boundary in *Dingo-XRF filter tile*.
 
-No run has been made yet, so no figure in this document comes from one.
-A figure marked *derived* is computed here from the specification's
-figures. A figure marked *estimate* rests on the SRAM's abstract,
-typical-only model.
+A figure taken from a run names the run. The floorplan of section 7 is that
+of run R17, and so are the clock figures of section 3.3. A
+figure marked *derived* is computed here from the specification's figures
+or from those of the named run. A figure marked *estimate* rests on the
+SRAM's abstract, typical-only model.
 
 1. Design
 =========
@@ -154,8 +155,9 @@ false paths there, with that reason written beside the exception.
 3.3 Clock structure
 -------------------
 
-The ``exch_clk`` tree starts at the centre of the spine. A block-root gate
-feeds every register except an always-on group, which holds the sync
+The ``exch_clk`` pin sits on the top edge between tiles 1 and 2, and the
+tree starts at the block-root gate at the top of the spine below it. This
+gate feeds every register except an always-on group, which holds the sync
 register, the counter start, the enable registers, the read request capture
 and the receive side of the configuration crossing. Each tile has its root
 gate right at its clock pin, enabled by ``clk_en``. Below the root gates,
@@ -186,12 +188,47 @@ arrival. Below the block-root gate, a trunk buffer feeds one buffer in each
 eighth of the spine, and each of those feeds a tap in the upper and one in
 the lower channel, which keeps the tree below the gate shallow for the
 gate's enable path. Every branch that starts at a clock gate, a register
-tree root or a tap is padded with delay buffers to the latest branch's
-mean arrival, and each tile clock pin comes the tile's mean insertion delay
-plus 30 ps ahead of it. The bank clock pins are taken off the tree while it is built. Each
-then gets a buffer of its own at the pin, fed from the tree net below the
-block-root gate that puts the pin about 60 ps ahead of the bank's write
-registers, as given in section 5.4.
+tree root or a tap is padded with delay buffers to the latest branch's mean
+arrival, and each tile clock pin comes the tile's mean insertion delay plus
+30 ps ahead of it. The bank clock pins are taken off the tree while it is
+built. Each then gets a buffer of its own at the pin, fed from the tree net
+below the block-root gate that puts the pin about 60 ps ahead of the bank's
+write registers, as given in section 5.4.
+
+The clock arrival of run R17 by register group is given in the following
+table, in ps. Each figure is the arrival of the active edge at a clock pin,
+midway between its early and late arrival with the derates of the
+constraints, and the skew is the latest less the earliest arrival of the
+group. A register counts in every group whose name pattern it matches, and
+in *other* of its clock if it matches none. The bank clock pins load the
+tree through the banks' typical-only model, so their row is an estimate.
+
+==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
+Group                       Clock     Pins   SS min   SS mean  SS max   SS skew  FF min   FF mean  FF max   FF skew
+==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
+always-on                   exch_clk     47    799.2    858.1    948.6    149.4    486.8    543.2    601.6    114.8
+bank-writes                 exch_clk   1112    854.5    883.7    916.8     62.3    572.1    585.4    606.9     34.8
+landing                     exch_clk   2408    857.9    881.2    934.9     77.1    565.5    580.4    623.3     57.8
+read-ports                  exch_clk   1728    833.3    863.2    908.5     75.2    509.1    578.7    611.8    102.7
+receive                     exch_clk     84    794.5    836.5    854.7     60.1    482.3    501.5    516.0     33.6
+status                      exch_clk    136    886.3    892.7    898.9     12.5    579.5    592.6    602.8     23.3
+other                       exch_clk   2409    838.9    913.0   1032.9    194.0    509.7    597.6    695.2    185.4
+other                       fab_clk     109     90.2    138.0    152.3     62.1     53.8     80.7     89.8     36.0
+tile clock pins             exch_clk      8    559.4    598.0    678.2    118.8    342.3    372.1    434.9     92.5
+bank clock pins (estimate)  exch_clk      8    784.0    824.8    857.1     73.1    529.6    547.2    560.2     30.6
+==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
+
+In this run the tile clock pins spread over 118.8 ps at SS, which puts the
+bus inputs of tile 1 short of hold and those of tile 0 short of setup. The
+tree is to hold them within a few picoseconds of one another, and this is
+open.
+
+The groups are those of the flow's tree stage. The always-on group holds the
+sync and counter, the exchange reset hold and the tile reset registers of
+the tile links. The other named groups hold the bank write registers, the
+landing stages, the read ports, the receive side of the configuration
+crossing and the status registers. ``make clock-groups`` writes the table
+from the top's final netlist and extraction.
 
 4. Resets
 =========
@@ -416,31 +453,50 @@ The figures are derived as follows:
 7.1 Tile
 --------
 
-The tile is a 2:1 rectangle of about 95 x 48 um. Its placeable core is the
-core less the sensor corner, 4,416 um², and at the starting utilization of
-58% it holds 2,560 um² of cells, about 0.116 um² for each of the 22,000
-estimated cells (derived). The outline is set again from the cell area of
-the first synthesis.
+The tile is a 2:1 rectangle whose outline is set from the cell area of the
+frozen netlist at the starting utilization of 58%. Its core lies 1.08 um
+inside the outline, and its placeable core is the core less the part of the
+sensor corner inside it. With a cell area *A*, an aspect of 2, a margin *m*
+and a corner *s*, the height *h* solves
+(2\ *h* - 2\ *m*)(*h* - 2\ *m*) - (*s* - *m*)\ :sup:`2` = *A* / 0.58. The
+core height is then rounded up to whole rows and the core width to whole
+sites. The tile of run R16, which run R17 places unchanged, is given in the
+following table.
 
-A 12 x 12 um sensor corner at the outer left corner of the tile is kept for the
-analog team's thermal and droop sensor. It has a placement blockage and a
-routing blockage on M1 to M4, and the rails are cut there.
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+Frozen netlist               22,323 cells, 3,353.1 um² of cell area
+Placeable core at 58%        5,781.3 um², *h* = 55.94 um (derived)
+Core                         110.16 x 54.00 um, 200 rows (derived)
+Outline                      112.32 x 56.16 um, 6,307.89 um² (derived)
+Placeable core as built      5,829.4 um², 57.5% taken by the cells (derived)
+Goal                         at most 6,400 um²
+===========================  ================================================
 
-The tile pins are placed as in the following table.
+A 12 x 12 um sensor corner at the outer left corner of the tile is kept for
+the analog team's thermal and droop sensor. It has a placement blockage and
+a routing blockage on M1 to M4, and the rows start at its right side, so
+the rails stop there.
+
+The tile pins are placed on M5 as in the following table.
 
 ===========  ================================================================
 Edge         Pins
 ===========  ================================================================
-Outer long   ``bus_data``, ``bus_check`` and ``bus_valid`` on M5, in bit
-             order, clear of the sensor corner
-Inner long   ``keep_*``, ``exch_clk``, ``clk_en``, ``exch_rst_n``,
-             ``phase_*``, ``cfg_*``, ``tile_live``, ``tile_busy`` and the
-             scan ports
+Outer long   bits 0 to 63 of ``bus_data``, bits 0 to 7 of ``bus_check``,
+             ``bus_valid``, bits 64 to 127 of ``bus_data`` and bits 8 to 15
+             of ``bus_check``, from left to right in ascending bit order
+Inner long   the two halves of ``keep_data`` under the halves of the bus,
+             and between them ``exch_clk`` at the middle, the configuration,
+             phase, ``clk_en`` and ``exch_rst_n`` pins to its left and
+             ``cfg_rdata``, the other ``keep_*`` pins, ``tile_live``,
+             ``tile_busy`` and the scan ports to its right
 Power        M6 stripes over the whole tile
 ===========  ================================================================
 
-The 145 bus pins share the 83 um of the outer edge that the sensor corner
-leaves, about 0.57 um each (derived).
+The 145 bus pins are spread evenly from 2 um right of the sensor corner to
+2 um from the right end, 96.32 um, about 0.67 um apart (derived).
 
 7.2 Spine
 ---------
@@ -454,32 +510,106 @@ and 1 hold region 0 and columns 2 and 3 region 1. The read ports sit at the
 ends of the spine, region 0 at the left and region 1 at the right.
 
 The upper channel carries the T0 buffers and word lanes of tiles 0 to 3, and
-the lower channel those of tiles 4 to 7. The channel width is derived from
+the lower channel those of tiles 4 to 7. The channel height is derived from
 the track count as follows:
 
 - Each channel carries 4 x 141 = 564 lane wires plus the count,
   configuration, target and status buses, about 700 wires in all.
-- M2 at half its tracks, M4 and M6 give about 49 horizontal tracks per um,
-  of which about 43 are usable after the power straps.
-- 700 wires at under 70% of 43 tracks per um need about 23 um.
+- M2 gives half of the six tracks of each 0.27 um row that are clear of the
+  rail, M4 a track every 0.048 um, and M6 a track every 0.064 um less the
+  0.704 um of supply straps in every 5.4 um. This makes 45.5 horizontal
+  tracks per um (derived).
+- 700 wires on at most 60% of these tracks need 25.6 um, which is rounded
+  up to the 2.16 um grid of the spine.
 
-The channels are 25 um wide, which puts about 65% of their tracks to use
+The channels are 25.92 um high, which puts 59% of their tracks to use
 (derived).
 
-7.3 Die
--------
+The logic column width is derived in the same way:
 
-The tiles are 6 um apart, against the specification's limit of 12 um. The
-die is about 402 x 232 um (derived). The width is 4 x 95 + 3 x 6 = 398 um
-plus the edges, and the height is 2 x 48 + 84 + 2 x 25 = 230 um plus the
-edges. The outline joins the limits as a goal at RTL freeze.
+- Each logic column takes the 138 write inputs of its two banks from both
+  channels, 2 x 138 x 2 = 552 wires.
+- M3 gives half of its tracks at a 0.036 um pitch, M5 a track every
+  0.048 um less 0.336 um of straps in every 5.4 um, and M7 a track every
+  0.064 um less 1.216 um of straps in every 10.8 um. This makes 47.3
+  upright tracks per um (derived).
+- The write registers and selects sit in the column, so the wires take at
+  most half of its tracks. They need 23.3 um, which is rounded up to the
+  0.432 um grid of the tiles.
+
+The logic columns are 23.76 um wide, which puts 49% of their tracks to use
+(derived). The banks sit on a 0.054 um grid, so the columns come out
+23.78 um wide between the banks.
+
+The bank row is the 84 um of the banks rounded up to 84.24 um on the 2.16 um
+grid, so the spine is 2 x 25.92 + 84.24 = 136.08 um high (derived). No M5 is
+drawn within 0.096 um of a bank's pin edge, where a via dropped by a passing
+net would come too close to the bank's obstruction. The bank pins are reached
+on M4 and from M3.
+
+7.3 Input strips and die
+------------------------
+
+An input strip of top-level rows lies between each outer die edge and its
+tile row. Each bus input drives one port buffer (``BUFx2_ASAP7_75t_R``) in
+the strip's outer row, under its port and in bit order, and the buffer
+drives the tile pin. The hold cells that the bus inputs need are placed in
+the strip beside the buffers. The strip is sized for a port buffer and two
+hold cells (``HB4xp67_ASAP7_75t_R``) a bus input, 1.026 um of row, on half
+of the rows along the 100.32 um of a tile less its sensor corner. The 145
+bus inputs of a tile then need 3 rows of 0.27 um, which the 2.16 um grid
+rounds up to a strip of 2.16 um (derived). The row at the die edge is left
+out, since its outer rail would lie half outside the die, so each strip
+holds 7 rows. The two strips hold 1,160 port buffers.
+
+The tiles are 6.048 um apart, against the specification's limit of 12 um.
+This is the 6 um of the floorplan rounded up to the 0.432 um grid, which
+keeps the tiles' bus pins on the top's M5 tracks. Tile column *j* starts at
+2.16 + 118.368\ *j* um in both tile rows, so the die is
+2 x 2.16 + 4 x 112.32 + 3 x 6.048 = 471.744 um wide (derived). The heights
+of the die are given in the following table, from the bottom edge.
+
+========================  =====================  ==========
+Part                      Span (um)              Height (um)
+========================  =====================  ==========
+Lower input strip         0 to 2.16              2.16
+Edge                      2.16 to 3.24           1.08
+Tiles 4 to 7 (MX)         3.24 to 59.40          56.16
+Clearance                 59.40 to 60.48         1.08
+Spine                     60.48 to 196.56        136.08
+Clearance                 196.56 to 197.568      1.008
+Tiles 0 to 3 (R0)         197.568 to 253.728     56.16
+Edge                      253.728 to 254.88      1.152
+Upper input strip         254.88 to 257.04       2.16
+========================  =====================  ==========
+
+The spine starts at least 0.5 um above the lower tiles on the 2.16 um grid,
+the upper tiles sit at least 1 um above the spine on the 0.048 um grid, and
+the die height is rounded up to whole rows of 0.27 um.
+
+The die is 471.744 x 257.04 um, 121,257 um², which is 96.2% of the goal of
+at most 126,000 um² (derived). The goal is the same build-up with the
+channels between tiles at their limit of 12 um, 489.60 x 257.04 um or
+125,847 um².
+
+The strip leaves the 12 um width of each tile's sensor corner free from the
+tile to the die edge, with no rows, a placement blockage and obstructions on
+M1 to M4, so each corner meets the block edge. With its column a corner keeps
+12 x 15.24 um free at the bottom edge and 12 x 15.312 um at the top edge
+(derived). The positions are given in *Dingo-XRF integration notes*, section
+3.2.
 
 7.4 Bumps
 ---------
 
-The block is covered by a bump array at 50 um pitch, with VDD and VSS
-alternating, so the nearest bumps of the same rail are about 71 um apart on
-the diagonal (derived). The die holds about 37 bump sites (derived).
+The block is covered by a bump array at 50 um pitch, centred on the die, with
+VDD and VSS alternating along the rows and the columns. With landing pads of
+16 um, 9 pitches fit across the die and 4 up it, so the array has 10 columns
+and 5 rows, 50 bumps of which 25 are VDD and 25 VSS (derived). The nearest
+bumps of the same rail are about 71 um apart on the diagonal (derived). Each
+bump column has a VDD strap of the M9 mesh 2.5 um left of the bump centre and
+a VSS strap 2.5 um right of it, so each pad covers straps of its own rail. The
+bump positions are given in *Dingo-XRF integration notes*, section 4.
 
 8. Power
 ========
@@ -512,9 +642,12 @@ Idle           compute phase with no reads                           idle
 --------------------------
 
 The tile's grid runs from M1 to M6, and its power pins are M6 stripes. The
-top adds M7 straps over the whole die, which land on the tile stripes and on
-the spine grid, and an M8 and M9 mesh fed from the bumps. The IR analysis
-feeds each bump at the M9 straps under its landing pad, not at one point.
+top has a grid of its own from M1 to M6 in the spine and the input strips.
+It adds M7 straps over the whole die, which land on the tile stripes and on
+that grid, and an M8 and M9 mesh fed from the bumps, in which each rail has
+one 1.6 um strap every 10 um on each layer. The IR analysis feeds each bump
+at three points along each M9 strap of its rail under its landing pad, not
+at one point.
 
 The static drops of the two levels add, and the limit holds at 1.25 times
 full-load power, so the two levels share 3% / 1.25 = 2.4% at full load

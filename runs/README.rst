@@ -59,6 +59,10 @@ R16     tile      60f2ff4   GDS, sign-off  0 (+30.8) 0           +15.7 SS,   0  
 R16     top       60f2ff4   GDS, sign-off  0 (+11.3) 0           -6.8 SS,    0         1      56,207, 7,557 um2
                                 (full), make                     +0.7 FF
                                 signoff
+R17     tile      f6dc8c2   sign-off PASS  0 (+30.8) 0           +8.7        --        0      24,836, 3,704 um2
+                                (R16 tile)
+R17     top       01ea4df   GDS, sign-off  -3.3      -3.3        -73.5 SS,   0         93     60,080, 7,944 um2
+                                (full)                           -40.7 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The records:
@@ -82,6 +86,9 @@ The records:
   (``r15_top_rebuild.rst``)
 - R16 ``make signoff`` from a clean checkout: both levels rebuilt, top
   setup met by the ECO stage's threshold swaps (``r16_clean_rebuild.rst``)
+- R17 input strips with a port buffer for each bus input, and a fix at the
+  cause of each of R16's misses: port buffers and clock slew pass, hold,
+  markers, port skew and drop worse (``r17_input_strips.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the
