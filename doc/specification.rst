@@ -638,6 +638,19 @@ Partial load   two buses kept, without multicast                     partial
 Idle           compute phase with no reads                           idle
 =============  ====================================================  ==========
 
+The power of each workload in run R17, measured at TT with extracted
+parasitics and each part's own activity, is given in the following table.
+The banks are counted apart, at their Liberty power alone, since their
+model is typical-only (estimate).
+
+=============  ==========  =========  ===========  ==========
+Workload       Block (mW)  Of full    Tiles (mW)   Banks (mW)
+=============  ==========  =========  ===========  ==========
+Full load      73.41       100%       37.83        22.55
+Partial load   24.20       33.0%      10.67        22.55
+Idle           1.73        2.4%       0.22         1.03
+=============  ==========  =========  ===========  ==========
+
 8.3 Power grid and IR drop
 --------------------------
 

@@ -129,7 +129,11 @@ out. The flow's ``final`` target then ran the ECO and final stages at
 order, on the built stages: the top's ``signoff run -j 11``, its idle and
 partial-load power runs, the reset simulation and structure check, both
 levels' scan shift simulations, flat timing, ``make power-workloads`` and
-``make targets``. The stage times of the top, from each stage's own timer:
+``make targets``. The top's idle power run ended in SIGNOFF FAIL, since its
+drop passed under the pending row of R16, so ``make power-loads-top`` did
+not start the partial-load run; that run was started by hand with the same
+options, and the targets were run again after it. The stage times of the
+top, from each stage's own timer:
 
 =========  ========  ==========================================
 Stage      Time (s)  Result
@@ -196,10 +200,57 @@ Port skew. ``u_phase.quiet_count[3]``, an always-on register that takes
 spreads over 149.4 ps at SS (R16: 170.1 ps), but its earliest register is
 now further from the mean of the other groups.
 
+Flat timing against the sign-off run. Flat timing fails with hold -83.3 ps
+at SS and -73.8 ps at FF into ``u_tile1``'s bus capture registers, and
+setup -31.9 ps at SS into ``u_tile7/u_config.write_data[0]``; the paths out
+of the tiles and the tile-root enables pass. At the worst bus input the two
+runs now agree on the tile's side within 0.6 ps at SS: counted from tile
+1's clock pin, flat timing needs 296.2 - 8.8 - 88.1 = 199.3 ps, and the
+view with the added uncertainty 177.9 + 22 = 199.9 ps. At FF the view with
+its margin asks 10.7 ps more than flat timing (133.3 against 122.6 ps), as
+expected from the shorter tree. What is left is the port budgets'
+reference, which the two runs take from different registers:
+
+::
+
+            sign-off (top's registers)       flat (all registers)
+   SS       826.4 ps                         816.7 ps      9.7 ps apart
+   FF       546.6 ps                         503.1 ps     43.5 ps apart
+
+At FF flat timing takes a tile register (``u_tile2/u_program.program_bits
+[66]``) as the one nearest the mean, 43.5 ps before the top's register
+that sign-off takes. The two runs agree only once they count the budgets
+from one reference; which one the block's budgets should name is open.
+
 IR drop. The worst VSS drop moved to ``wire13675`` at (284.0, 60.5 um), the
 left end of the spine's lowest row beside bank 4, again at the end of a
 row cut by a bank's halo. Moving the trunk column buffer did not remove
 the weakness of the grid there.
+
+Power and targets. ``make power-workloads`` measured every part of the
+block at TT on R17's netlists and sign-off parasitics, with activity from
+the gate-level bench over each workload's window. The targets then take
+the top's cells from its sign-off runs, each tile copy that matches tile 0
+net for net at the tile's own run and every other copy at its measured
+power:
+
+=============  ==========  ==========  ===============================
+Workload       Block (mW)  Of full     Static drop of the top VDD / VSS
+=============  ==========  ==========  ===============================
+Full load      73.41       100%        1.756% / 2.105%
+Partial load   24.20       33.0%       1.442% / 1.901% (upper bound)
+Idle           1.73        2.4%        1.168% / 1.801% (upper bound)
+=============  ==========  ==========  ===============================
+
+The top's drops at idle and partial load count every tile at the tile's
+full-load power, since sign-off gives every copy one power, so they are
+upper bounds. The tile is R16's, whose drops were measured on R16 at
+0.339% / 0.302% (full), 0.002% / 0.002% (idle) and 0.339% / 0.302%
+(partial). Summed at 1.25 times full load, VDD is 2.619% and VSS 3.009%,
+over the 3% target (estimate, SRAM abstract model). The drop maps of both
+levels at full load are ``images/r17_drop_*.png`` (``make power-maps``).
+SLVT cells are 1.3% of the top and 0.3% of the block, and the channels
+6.048 um.
 
 Slew. The repeaters that the tree stage put on nets over 150 um did not
 reduce the count: 38 pins miss at SS, the worst at ``place10820/A`` (391.8
@@ -223,6 +274,9 @@ held, is the next attempt.
 - ``signoff run --record`` was not run on R17, so ``runs/signoff.csv``
   holds R16's figures and the record check fails on the cell area and the
   hold slack.
+- The tile's drops at idle and partial load were not run again in R17:
+  its power runs of R17 predate commit 24eb7c7, which adds the drop to
+  them, and the figures above are R16's on the same tile.
 - The release and the hand-off from a signed-off run: ``make handoff``
   built every view from R17's final databases (32 views and the manifest,
   commit 01ea4df), but R17 is not signed off.

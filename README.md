@@ -8,7 +8,7 @@ their match program names. The block top (`xrf_top`) holds the exchange
 cycle counter, an 8x8 write crossbar and eight 256x128 landing banks, two
 read ports for the compute phase and an AHB-Lite configuration slave.
 
-![Routed filter tile, run R07](runs/images/xrf_tile_final.png)
+![The block: tiles, banks, input strips and spine logic, run R17](runs/images/xrf_top_block.png)
 
 The specification is in `doc/`: *Dingo-XRF block specification*
 (structure, clocks, timing plan, floorplan, power and test),
@@ -19,49 +19,52 @@ the integration notes.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below), with one
-later change to the block-root gate's enable. `make signoff` was run from a
-clean checkout in run R16: it built both levels from an empty build folder
-to GDS and views and ran both sign-off runs and the project's scripts in
-2 hours 41 minutes (commit 60f2ff4), and, after a fault in its recipe was
-fixed, all of its parts again on the built stages (commit 2d11cd2). The
-filter tile is routed with no router marker, and its full sign-off run ends
-in SIGNOFF PASS (27 checks). The top is routed with one router marker next
-to bank 4, and its full sign-off run, in both modes at SS, TT and FF, ends
-in SIGNOFF OPEN with 24 checks passed and five open on their pending rows
-(recorded run, commit af476e1). Setup passes at every corner (+11.3 ps at
-SS). Hold misses by 6.8 ps at SS on the exchange bus inputs, which reach
-tile 0's pins with no cell on the top's side, and by 0.03 ps at TT. Slew
-misses on 36 pins and clock slew on 14, and the top's VSS drop is 1.928%
-against its 1.9% share, while the summed drop of both levels meets its
-target. Flat timing across the hierarchy misses hold by up to 35.7 ps into
-the tiles' bus capture registers. Every known miss is listed in
-`signoff/pending` with its figure (record R16).
+later change to the block-root gate's enable. The filter tile signs off
+(SIGNOFF PASS, 28 checks, run R17 on R16's tile). The top was rebuilt in
+run R17 with an input strip of rows along each outer die edge, where each
+of the 1,160 exchange bus inputs now has its own port buffer, and with a
+fix at the cause of each of R16's other misses. Its full sign-off run ends
+in SIGNOFF FAIL with 22 checks passed. The port buffer item, the clock slew
+at TT and the die area goal now pass, but R17 is worse than R16 in other
+classes, each traced to its cause in record R17:
+
+- Hold misses by 73.5 ps at SS on the bus inputs into tile 1, and setup by
+  3.3 ps into tile 0, because the tile clock pins spread over 118.8 ps at
+  SS after routing (42.3 ps in R16).
+- 93 router markers, one LVS short and 14 DRC markers lie on M5 at the
+  die edge, where bus ports placed on the columns of the grid's M5 straps
+  meet VDD in the strips.
+- Port skew is 87 ps at SS against 50 ps, at an always-on register.
+- The top's VSS drop is 2.105% against its 1.9% share, and 38 pins miss
+  the slew limit at SS.
+
+Every known miss is listed in `signoff/pending` with its figure. `make
+signoff` was run in a clean clone of commit f6dc8c2, reusing R16's tile
+stages; it stopped at the top's ECO stage (fixed in commit 01ea4df), and
+its remaining parts were run on the built stages at 01ea4df (record R17).
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
 figure. Sign-off figures come from the `signoff` command's own extraction.
-R16's databases were built by `make signoff` from a clean checkout of
-commit 60f2ff4; its sign-off, flat timing and target figures come from the
-rerun at 2d11cd2 and `make targets` at 3c9b935 on those databases.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS) | R16 60f2ff4 |
-| Hold at SS and FF, tile | slack >= 0 | +15.7 ps SS, +8.7 ps FF, sign-off | R16 60f2ff4 |
-| Setup at SS with OCV, top | slack >= 0 | +11.3 ps, sign-off on the routed top; flat run -2.9 ps into tile 3's configuration read register | R16 60f2ff4 |
-| Hold at SS and FF, top | slack >= 0 | -6.8 ps SS on the bus inputs into tile 0 (64 endpoints), -0.03 ps TT, +0.7 ps FF, sign-off, the same in shift mode; flat run -35.7 ps SS, -32.9 ps FF into the tiles' bus capture | R16 60f2ff4 |
-| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels; sign-off sdc check passes | R09; R14; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.3% routed top (146 cells), 0.1% of the block | R16 3c9b935 |
-| Tile starting utilization | 58% | 58.0% of the placeable core | R02 6dc6fc4 |
-| Channels between tiles | at most 12 um | 6.048 um | R04 5beca2d; R16 3c9b935 |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.466% VDD, 2.788% VSS, summed from the top (1.634%, 1.928%) and the tile (0.339%, 0.302%); the top's VSS drop is over its own 1.9% share; estimate, SRAM abstract model | R16 3c9b935 |
-| Idle and partial-load power | at most 15% and 40% of full load | 2.2% and 31.1% of 72.96 mW standard-cell power of the block; estimate | R16 3c9b935 |
-| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R16 |
-| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R16 |
-| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R16 60f2ff4 |
-| Cells at the top | 17,000 (estimate) | 56,207 routed, 7,557 um2, of them 19,116 buffers | R16 60f2ff4 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI f250a91 |
-| Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI f250a91 |
+| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS) | R17 f6dc8c2 (tile of R16) |
+| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R17 f6dc8c2 |
+| Setup at SS with OCV, top | slack >= 0 | -3.3 ps at xb0_check[6] into tile 0 (one endpoint), sign-off; flat run -31.9 ps into tile 7's configuration write data register | R17 01ea4df |
+| Hold at SS, TT and FF, top | slack >= 0 | -73.5 ps SS, -54.7 ps TT, -40.7 ps FF on the bus inputs into the tile pins, both modes, sign-off; flat run -83.3 ps SS, -73.8 ps FF into tile 1's bus capture | R17 01ea4df |
+| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins for the views' missing derate; sign-off sdc check passes | R17; CI, every commit |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 1.3% routed top (756 cells), 0.3% of the block | R17 752c47d |
+| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R17 f6dc8c2 |
+| Channels between tiles | at most 12 um | 6.048 um | R17 |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.619% VDD, 3.009% VSS (over), summed from the top (1.756%, 2.105%) and the tile (0.339%, 0.302%); the top's VSS drop is over its own 1.9% share; estimate, SRAM abstract model | R17 752c47d |
+| Idle and partial-load power | at most 15% and 40% of full load | 2.4% and 33.0% of 73.41 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R17 752c47d |
+| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R17 |
+| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R17 |
+| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R17 |
+| Cells at the top | 17,000 (estimate) | 60,080 routed, 7,944 um2, of them 22,989 buffers (1,160 port buffers) | R17 01ea4df |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
+| Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
 What is closed: the specification, interface and review table; the RTL of
 both levels at full size with `ENTRIES` = 31, frozen; the reference model,
@@ -69,21 +72,20 @@ the generated cases and the twelve-run bench, which passes with the mutant
 and coverage checks in CI; constraints of both modes at both levels; scan
 chains stitched by location and their shift simulation, which passes on
 both levels' routed databases; the tile from synthesis to GDS and sign-off;
-the top from synthesis to GDS and a full sign-off run (R16), with no DRC
-marker in the 250 of 1,248 windows that the deck ran on and setup met at
-every corner; `make signoff` from a clean checkout (R16); the project's own
-scripts (four-state reset simulation, which passes on both routed
-netlists, reset structure check, flat timing across the hierarchy, SLVT
-share and channel widths, summed IR drop, idle and partial-load power
-ratios), each seen to fail on a damaged input; the SLVT share, channel
-widths, summed IR drop and power ratios meet their targets (R16).
+the top from synthesis to GDS and a full sign-off run; the input strips
+with a port buffer for each bus input; `make handoff`, which builds the
+hand-off views from the final databases (section 7 of the integration
+notes); the measured power of every part of the block in each workload
+(`make power-workloads`); the clock arrival by register group (`make
+clock-groups`); the project's own scripts, each seen to fail on a damaged
+input.
 
-What is open: hold on the 1,160 exchange bus inputs, which reach the tile
-pins with no buffer or delay cell (the port buffer item, hold at SS and TT
-and flat timing into the tiles' bus capture registers); slew on 36 pins and
-clock slew on 14 clock pins; the router marker next to bank 4; the top's
-VSS drop over its share; the other items in `signoff/pending`. `make
-signoff` exits with an error while these are open (record R16).
+What is open: the tile clock pin balance after routing, which sets the bus
+hold and setup window; the bus ports on the M5 strap columns; the port skew
+of the always-on registers; the top's VSS drop; slew on 38 pins; an ECO
+stage that inserts cells with an incremental route (a trial rerouted the
+whole die, record R17); flat timing; the release. `make signoff` exits with
+an error while these are open.
 
 ### RTL freeze
 
@@ -112,23 +114,30 @@ The test command, which CI runs, is
 
     make test
 
-It checks the reference model and the generated cases, runs
+It checks the reference model and the generated cases, then, side by side,
+runs
 `signoff run --only lock,design,bench,coverage` and `--only mutants` at both
 levels, takes the tile through placement and the top through synthesis,
 runs `signoff run --early` on both levels, holds the placed tile to the
 floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
 on a damaged copy), and shifts a pattern through every tile scan chain.
+On 3 cores with 2 threads a run it took 839 s in a clean clone with an empty
+HOME (commit 24eb7c7), against 1,250 s with its parts one after another.
 
 The full build and sign-off run outside CI, since they take hours:
 
 | Command | What it does |
 | --- | --- |
 | `make build-final` | both levels from synthesis to the final database, GDS and views, the tile on `TILE_THREADS` (14) and the top on `TOP_THREADS` (12) threads, the counts of the recorded runs |
-| `make signoff` | `build-final`, with the tile's `signoff run` and power runs beside the top's build; then the top's `signoff run` beside its power runs of the idle and partial loads and the reset and scan simulations; then flat timing and the targets; it fails if any part fails |
+| `make signoff` | `build-final`, with the tile's `signoff run` and power runs beside the top's build; then the top's `signoff run` beside its power runs of the idle and partial loads and the reset and scan simulations; then flat timing, the measured power of each part and the targets; it fails if any part fails |
 | `make reset-check`, `reset-structure-check` | four-state reset simulation in Icarus, and the reset synchronizers' structure in the top netlist |
 | `make flat-timing` | both levels' final netlists and parasitics linked flat in OpenSTA, each corner and mode in a session of its own |
 | `make targets` | SLVT share, channel widths, summed IR drop at 1.25 times full load, idle and partial-load power ratios |
 | `make top-scan-check` | shift simulation of every top chain |
+| `make power-workloads` | the top and its eight tiles linked flat at TT with both levels' parasitics, on the gate-level bench's activity over each workload's window, power summed by part |
+| `make clock-groups` | clock insertion delay and skew by register group at SS and FF, from the top's final netlist and extraction |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of both levels in `build/handoff`, with a manifest (integration notes, section 7) |
+| `make block-image` | the picture of the block above, from the top's final DEF |
 
 Each of these has a `-damaged` target (for the scan and reset checks, a
 damaged copy within the target) that must fail, except `make signoff`,
@@ -137,7 +146,10 @@ which runs the others. From a clean checkout with an empty build folder,
 sign-off runs on this machine's 15 cores (run R16, commit 60f2ff4; the
 tile's detailed routing 33 minutes, the top's 42 minutes, the top's
 sign-off run 33 minutes); with the stages already built, all of its parts
-took 1 hour 16 minutes (commit 2d11cd2). The stages' keys hold the
+took 1 hour 16 minutes (commit 2d11cd2). In run R17 the top's build
+from its floorplan took 1 hour 52 minutes on 10 threads (global route 46
+minutes, detailed routing 49), and its sign-off run 33 minutes. `make
+handoff` takes about 3 minutes at `-j3`. The stages' keys hold the
 checkout's path, so a clone at another path builds every stage again.
 
 ## Layout of the repository
