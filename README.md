@@ -24,7 +24,8 @@ later change to the block-root gate's enable. The filter tile signs off
 run R17 with an input strip of rows along each outer die edge, where each
 of the 1,160 exchange bus inputs now has its own port buffer, and with a
 fix at the cause of each of R16's other misses. Its full sign-off run ends
-in SIGNOFF FAIL with 22 checks passed. The port buffer item, the clock slew
+in SIGNOFF FAIL with 22 checks passed, and, recorded with R17's pending
+rows (`runs/signoff.csv`), in SIGNOFF OPEN. The port buffer item, the clock slew
 at TT and the die area goal now pass, but R17 is worse than R16 in other
 classes, each traced to its cause in record R17:
 
