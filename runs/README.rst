@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder, failed ones
 too. The table gives the stage that each run reached and its main figures.
 Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup and 8 ps
 hold uncertainty; before the clock tree the clocks are ideal. A dash means
-that the run did not reach the stage that gives the figure.
+that the run did not reach the stage that gives the figure. Where setup is
+met, the WNS column gives the worst slack with its sign.
 
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 Run     Level     Commit    Stage reached  WNS (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Cells, area
@@ -26,19 +27,17 @@ R06     tile      af8c0ce   global route   0         0           +14.9 SS,   0  
                                                                  +8.4 FF
 R07     tile      ab73f93   GDS            0         0           +15.8 SS,   0         0      24,836, 3,704 um2
                                                                  +8.6 FF
-R08     top       ab3cf5a   global route   -221.2    -4,220.5    -59.0 SS,   0         28,864 49,531, 6,870 um2
-                                                                 -76.0 FF                   (1st
-                                                                                            iter.)
-R09     tile      ab73f93   sign-off       0 (+29.3) 0           +8.6 FF     --        0      24,836, 3,704 um2
+R08     top       ab3cf5a   global route   -221.2    -4,220.5    -59.0 SS,   0         28864  49,531, 6,870 um2
+                                                                 -76.0 FF
+R09     tile      ab73f93   sign-off       +29.3     0           +8.6 FF     --        0      24,836, 3,704 um2
                                 PASS
-R10     top       ddb1148   global route   -186.5    -12,541.1   -107.0 SS,  0         29,377 49,274, 6,849 um2
-                                                                 -81.5 FF                   (1st
-                                                                                            iter.)
+R10     top       ddb1148   global route   -186.5    -12,541.1   -107.0 SS,  0         29377  49,274, 6,849 um2
+                                                                 -81.5 FF
 R11     top       20b6fb6   global route   -79.5     -310.0      +2.7 SS,    0         --     50,146, 6,929 um2
                                                                  -18.9 FF
 R12     top       20b6fb6   GDS, sign-off  -102.1    -193.7      -8.5 SS,    --        6,102  50,146, 6,929 um2
                                 (part)                           -19.1 FF
-R13     tile      e36048e   GDS, sign-off  0 (+29.3) 0           +15.8 SS,   0         0      24,836, 3,704 um2
+R13     tile      e36048e   GDS, sign-off  +29.3     0           +15.8 SS,   0         0      24,836, 3,704 um2
                                 PASS                             +8.6 FF
 R13a    top       (none)    global route   -178.6    -1,611.4    -9.0 SS,    0         --     52,239, 7,141 um2
                                                                  +7.1 FF
@@ -54,16 +53,19 @@ R15     top       f250a91   global route   -108.5    -751.4      -8.8 SS,    0  
                                                                  -8.5 FF
 R15     top       43a831a   GDS, sign-off  -69.9     -946.2      +0.2 SS,    --        2      55,972, 7,539 um2
                                 (full)                           -10.5 FF
-R16     tile      60f2ff4   GDS, sign-off  0 (+30.8) 0           +15.7 SS,   0         0      24,836, 3,704 um2
+R16     tile      60f2ff4   GDS, sign-off  +30.8     0           +15.7 SS,   0         0      24,836, 3,704 um2
                                 PASS                             +8.7 FF
-R16     top       60f2ff4   GDS, sign-off  0 (+11.3) 0           -6.8 SS,    0         1      56,207, 7,557 um2
-                                (full), make                     +0.7 FF
-                                signoff
-R17     tile      f6dc8c2   sign-off PASS  0 (+30.8) 0           +8.7        --        0      24,836, 3,704 um2
-                                (R16 tile)
+R16     top       60f2ff4   GDS, sign-off  +11.3     0           -6.8 SS,    0         1      56,207, 7,557 um2
+                            (full), make                         +0.7 FF
+                            signoff
+R17     tile      f6dc8c2   sign-off PASS  +30.8     0           +8.7        --        0      24,836, 3,704 um2
+                            (R16 tile)
 R17     top       01ea4df   GDS, sign-off  -3.3      -3.3        -73.5 SS,   0         93     60,080, 7,944 um2
                                 (full)                           -40.7 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
+
+The DRC figures of R08 and R10 are router markers after the first
+iteration.
 
 The records:
 
