@@ -67,8 +67,13 @@ STRIP_BUFFER      = BUFx2_ASAP7_75t_R
 STRIP_DELAY_CELL  = HB4xp67_ASAP7_75t_R
 STRIP_DELAY_CELLS = 2
 
+# The grid's M5 straps (width, spacing, pitch and offset in um), and the room
+# that the bus pins keep from them
+M5_STRAPS         = 0.12 0.072 5.4 3.000
+M5_PORT_CLEARANCE = 0.1
+
 FLOORPLAN_VARS = TAP_DISTANCE TILE_VIEWS FALSE_PATH_ENDPOINTS ROOT_GATE SENSOR_SIZE STRIP_BUFFER \
-                 STRIP_DELAY_CELL STRIP_DELAY_CELLS
+                 STRIP_DELAY_CELL STRIP_DELAY_CELLS M5_STRAPS M5_PORT_CLEARANCE
 
 # ----------------------------------------------------------------------------
 # Placement

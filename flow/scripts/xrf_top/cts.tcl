@@ -537,8 +537,18 @@ proc branch_of {inst} {
   }
 }
 
-# Mean arrival of each branch of the clock port's flops
-proc branch_means {port} {
+# The leaf of a flop starts at the clock gate or buffer that drives it
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver findITerm CLK]
+  }
+  $driver findITerm A
+}
+
+# Mean arrival of each branch, or each leaf, of the clock port's flops
+proc branch_means {port {level branch}} {
   set times [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
@@ -547,6 +557,9 @@ proc branch_means {port} {
     lassign [branch_of $inst] entry root
     if {$entry eq "" || $root ne $port} {
       continue
+    }
+    if {$level eq "leaf"} {
+      set entry [leaf_of $inst]
     }
     set time [arrival [get_pins [$inst getName]/CLK]]
     if {$time ne ""} {
@@ -687,20 +700,57 @@ while {[llength $rebuilt] < 4} {
   lappend rebuilt [$inst getName]
 }
 
-# The target is the latest branch at the first pass. Each delay buffer
-# gives somewhat more than CLOCK_DELAY_PS once placed, so later passes make
-# up what is left.
+# A tile clock pin's delay buffers go at even steps along the line from the
+# chain's driver to the pin. Stacked at the pin, they left one long wire from
+# a leaf buffer to the first of them, which routing drew across six layers:
+# tile 1's first buffer took 149 ps where tile 2's, beside the leaf buffer,
+# took 56, and the tile pins spread over 118.8 ps after routing against 23
+# ps estimated after the tree (run R17).
+proc spread_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![llength $chain]} {
+    return
+  }
+  lassign [pin_xy [output_of $driver]] x0 y0
+  set box [$iterm getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set step 1
+  foreach buffer $chain {
+    set fraction [expr {double($step) / [llength $chain]}]
+    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    incr step
+  }
+}
+
+# The target is the latest branch at the first pass. The leaves of every
+# branch are then padded to it one by one: a branch padded as a whole kept
+# the spread of its leaves, and the leaf buffers that split long leaf nets
+# put their registers one buffer later than the rest of their branch. In
+# run R17 the always-on registers spread over 149 ps, and the port skew
+# missed by 37 ps at an always-on register. Each delay buffer gives somewhat
+# more than CLOCK_DELAY_PS once placed, so later passes make up what is left.
 set target 0
 foreach pass {1 2 3} {
-  set means [branch_means $::env(CLOCK_PORT)]
   set pins  [dict create]
   foreach pin $tile_pins {
     dict set pins $pin [arrival [get_pins [[$pin getInst] getName]/$::env(CLOCK_PORT)]]
   }
   if {$pass == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $means] \
+    set target [tcl::mathfunc::max {*}[dict values [branch_means $::env(CLOCK_PORT)]] \
                   {*}[lmap time [dict values $pins] {expr {$time + $tile_lead}}]]
   }
+  set means [branch_means $::env(CLOCK_PORT) leaf]
   set added 0
   dict for {entry time} $means {
     set count [expr {int(round(($target - $time) / $::env(CLOCK_DELAY_PS)))}]
@@ -715,10 +765,11 @@ foreach pass {1 2 3} {
       insert_before $pin $count $::env(CLOCK_DELAY_BUFFER)
       incr added $count
     }
+    spread_chain $pin
   }
   detailed_placement
   estimate_parasitics -placement
-  utl::info FLW 133 [format "balance pass %d: %d branches to %.1f ps, tiles %.1f ps ahead, %d delay buffers" \
+  utl::info FLW 133 [format "balance pass %d: %d leaves to %.1f ps, tiles %.1f ps ahead, %d delay buffers" \
                        $pass [dict size $means] $target $tile_lead $added]
 }
 set balance_target $target

@@ -53,7 +53,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # The M5 straps start half a pitch further in than the platform's, because
 # a pair at the die edge put its via stacks next to the left side's M4 pins,
 # where 111 of the 115 router markers of run R14 lay.
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 3.000
+lassign $::env(M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
@@ -92,6 +94,39 @@ define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE 
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Bus pins clear of the M5 straps
+# ----------------------------------------------------------------------------
+
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set clearance [ord::microns_to_dbu $::env(M5_PORT_CLEARANCE)]
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {![string match xb* [$bterm getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach strap $straps {
+    if {[$box xMin] - $clearance < [lindex $strap 1] && [$box xMax] + $clearance > [lindex $strap 0]} {
+      lappend crowded [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $crowded]} {
+  utl::error FLW 209 "[llength $crowded] bus pins within $::env(M5_PORT_CLEARANCE) um of an M5 strap,\
+    the first [lindex $crowded 0]"
+}
 
 # The platform gives M8 and M9 no resistance, which stops drop analysis at
 # PSM-0021. They take the extraction rules' values, which the checkpoint

@@ -63,21 +63,56 @@ proc place_side {pins edge y_low y_high} {
 # Exchange buses
 # ----------------------------------------------------------------------------
 
-# Each bus pin sits on the die edge straight outside its tile pin, on M5.
+# Each bus pin sits on the die edge straight outside its tile pin, on M5,
+# unless that is on a column of the grid's M5 straps. There the wire from the
+# pin down to its port buffer could not pass the strap pair, which gave 93
+# router markers, 14 DRC markers and one short to VDD in run R17. Such a pin
+# moves to the nearer side of the column, or to the far side where the
+# nearer one would crowd the pin before it.
+lassign $::env(M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set keep_out [expr {$::env(M5_PORT_CLEARANCE) + 0.012}]
+set min_gap  [expr {2 * $keep_out}]
+
+proc clear_of_straps {x previous} {
+  global strap_width strap_spacing strap_pitch strap_offset keep_out min_gap
+  set column [expr {round(($x - $strap_offset) / $strap_pitch)}]
+  set low  [expr {$strap_offset + $column * $strap_pitch - $strap_width / 2 - $keep_out}]
+  set high [expr {$strap_offset + $column * $strap_pitch + 1.5 * $strap_width + $strap_spacing + $keep_out}]
+  if {$x <= $low || $x >= $high} {
+    return $x
+  }
+  if {$x - $low <= $high - $x && $low - $previous >= $min_gap} {
+    return $low
+  }
+  return $high
+}
+
+set moved 0
 for {set i 0} {$i < 8} {incr i} {
   set tile [$block findInst u_tile$i]
   set y [expr {$i < 4 ? $die_height : 0}]
+  set pins {}
   foreach iterm [$tile getITerms] {
     set name [[$iterm getMTerm] getName]
     if {![regsub {^bus_} $name "xb${i}_" port]} {
       continue
     }
     set box [$iterm getBBox]
-    set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    place_pin -pin_name $port -layer M5 -location [list $x $y] \
+    lappend pins [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $port]
+  }
+  set previous -1e9
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin x port
+    set clear [clear_of_straps [expr {max($x, $previous + $min_gap)}] $previous]
+    if {$clear != $x} {
+      incr moved
+    }
+    place_pin -pin_name $port -layer M5 -location [list $clear $y] \
       -pin_size {0.024 0.192} -force_to_die_boundary
+    set previous $clear
   }
 }
+utl::info FLW 223 "$moved bus pins moved off the columns of the M5 straps"
 
 # ----------------------------------------------------------------------------
 # Port buffers in the input strips
@@ -116,7 +151,7 @@ for {set i 0} {$i < 8} {incr i} {
     set iterm [lindex $pair 1]
     set net  [$iterm getNet]
     set port [[lindex [$net getBTerms] 0] getName]
-    set box  [$iterm getBBox]
+    set box  [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
     set x    [expr {([$box xMin] + [$box xMax] - [$buffer_master getWidth]) / 2}]
     set row  ""
     foreach candidate $rows {
