@@ -99,12 +99,12 @@ pdngen
 # Bus pins clear of the M5 straps
 # ----------------------------------------------------------------------------
 
-set straps {}
+set m5_straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
-        lappend straps [list [$box xMin] [$box xMax]]
+        lappend m5_straps [list [$box xMin] [$box xMax]]
       }
     }
   }
@@ -116,9 +116,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  foreach strap $straps {
+  foreach strap $m5_straps {
     if {[$box xMin] - $clearance < [lindex $strap 1] && [$box xMax] + $clearance > [lindex $strap 0]} {
-      lappend crowded [$bterm getName]
+      lappend crowded [format "%s at %.3f to %.3f um, strap %.3f to %.3f um" [$bterm getName] \
+                         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+                         [ord::dbu_to_microns [lindex $strap 0]] [ord::dbu_to_microns [lindex $strap 1]]]
       break
     }
   }

@@ -68,9 +68,11 @@ proc place_side {pins edge y_low y_high} {
 # pin down to its port buffer could not pass the strap pair, which gave 93
 # router markers, 14 DRC markers and one short to VDD in run R17. Such a pin
 # moves to the nearer side of the column, or to the far side where the
-# nearer one would crowd the pin before it.
+# nearer one would crowd the pin before it. The room allows for the half
+# track by which place_pin may snap the pin back.
 lassign $::env(M5_STRAPS) strap_width strap_spacing strap_pitch strap_offset
-set keep_out [expr {$::env(M5_PORT_CLEARANCE) + 0.012}]
+set m5_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
+set keep_out [expr {$::env(M5_PORT_CLEARANCE) + 0.012 + $m5_pitch / 2}]
 set min_gap  [expr {2 * $keep_out}]
 
 proc clear_of_straps {x previous} {
