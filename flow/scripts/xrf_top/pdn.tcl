@@ -82,11 +82,19 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The tiles bring their own grid up to M6 stripes, which the M7 straps meet.
 # Their halos reach the middle of the gaps between tiles and stop just short
 # of the input strips, so that the strips keep their rails and the spine's
-# M1 to M6 stay out of the margins around the tiles. A halo is given in the
-# tile's own frame, inner edge second, outer edge last.
-define_pdn_grid -name tiles -macro -cells xrf_tile -voltage_domains CORE \
+# M1 to M6 stay out of the margins around the tiles.
+define_pdn_grid -name tiles -macro -cells xrf_tile -orient R0 -voltage_domains CORE \
   -halo {3.1 0.5 3.1 1.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# pdngen reads a halo as left, bottom, right and top in the die's frame, and
+# stretches each tile pin by it along the pin's layer. The mirrored tiles
+# below the spine therefore take their own grid with 0.5 um at the top: with
+# 1.0 um there, their stretched M5 pins kept 52 VSS straps from the spine's
+# lowest rail and M6 strap, and that rail dropped 14.7 mV in run R17.
+define_pdn_grid -name lower_tiles -macro -cells xrf_tile -orient MX -voltage_domains CORE \
+  -halo {3.1 0.5 3.1 0.5}
+add_pdn_connect -grid lower_tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # The banks' M4 rails meet the spine's M5 straps.
 define_pdn_grid -name banks -macro -cells fakeram_256x128 -voltage_domains CORE \
