@@ -182,17 +182,24 @@ POWER_REPORTS  = --full $(REPORTS)/xrf_top/report.json --idle $(REPORTS)/xrf_top
 # at the tile's full-load power, so their drops are upper bounds.
 power-loads: power-loads-top power-loads-tile
 
+# Both runs go, and the target fails after them if either failed. In runs
+# R17 and R18 the idle run failed on a pending row under which nothing
+# failed, and the partial run never started.
 power-loads-top:
+	failed=0; \
 	$(SIGNOFF) signoff/xrf_top.toml --only power,ir -D power_run=idle -D power_from=idle_start_ns \
-	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_top.idle
+	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_top.idle || failed=1; \
 	$(SIGNOFF) signoff/xrf_top.toml --only power,ir -D power_run=partial -D power_from=partial_start_ns \
-	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_top.partial
+	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_top.partial || failed=1; \
+	exit $$failed
 
 power-loads-tile:
+	failed=0; \
 	$(SIGNOFF) signoff/xrf_tile.toml --only power,ir -D power_run=idle -D power_from=idle_start_ns \
-	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_tile.idle
+	  -D power_to=idle_end_ns --out $(REPORTS)/xrf_tile.idle || failed=1; \
 	$(SIGNOFF) signoff/xrf_tile.toml --only power,ir -D power_run=partial -D power_from=partial_start_ns \
-	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_tile.partial
+	  -D power_to=partial_end_ns --out $(REPORTS)/xrf_tile.partial || failed=1; \
+	exit $$failed
 
 targets:
 	failed=0; \
