@@ -233,16 +233,14 @@ ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 ROUTE_END_ITERATION = 4
 
 # The top's ECO stage swaps cells between threshold flavours on the route
-# stage's extraction, then repairs slew, capacitance, setup and hold with
-# new and resized cells, and routes the nets that they touch again. Setup is
-# repaired to ECO_SETUP_MARGIN where hold keeps ECO_HOLD_KEEP, and then hold
-# to ECO_HOLD_MARGIN where setup keeps ECO_SETUP_KEEP (ps). The slew and
-# capacitance margins (%) cover the wire of new nets, which the resizer
-# estimates until the stage's own extraction. ECO_BUFFER_LIMIT caps the hold
-# buffers, and ECO_NET_LIMIT stops the stage before a repair that would take
-# most of the die back to the router. Earlier trials were stopped in the
-# router's first passes, in run R14 after 35 minutes on the 48 marker nets,
-# and on R16's and R17's databases in the first and second pass.
+# stage's extraction, and reroutes nothing. In run R14, 111 of the 115
+# markers left after five iterations lay at the left side's pins, against
+# the via stacks of the power grid's first M5 straps, and the first reroute
+# iteration on the 48 marker nets had raised the count to 761 when it was
+# stopped after 35 minutes. The resizer's timing repair on the routed
+# database stopped with RSZ-0074 in run R15 (the stage's script says why).
+# Setup is repaired to ECO_SETUP_MARGIN where hold keeps ECO_HOLD_KEEP, and
+# then hold to ECO_HOLD_MARGIN where setup keeps ECO_SETUP_KEEP (ps).
 ECO_SCRIPT       = $(LEVEL_DIR)/eco.tcl
 ECO_EXTRA_INPUTS = $(OUT)/route.spef
 ECO_SETUP_MARGIN = 10
@@ -250,12 +248,7 @@ ECO_HOLD_KEEP    = 20
 ECO_HOLD_MARGIN  = 5
 ECO_SETUP_KEEP   = 40
 ECO_PASSES       = 4
-ECO_SLEW_MARGIN  = 20
-ECO_CAP_MARGIN   = 20
-ECO_BUFFER_LIMIT = 1000
-ECO_NET_LIMIT    = 1000
-ECO_VARS         = ECO_SCRIPT ECO_SETUP_MARGIN ECO_HOLD_KEEP ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_PASSES \
-                   ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_BUFFER_LIMIT HOLD_CELLS RCX_RULES
+ECO_VARS         = ECO_SCRIPT ECO_SETUP_MARGIN ECO_HOLD_KEEP ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_PASSES
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (runs R08 and R10) still open, so that the
