@@ -10,8 +10,9 @@ The design of Dingo-XRF was examined before any RTL was written. Concrete
 cases were worked through it step by step, and its area, pin, track, timing,
 clock and power budgets were recomputed. Faults 1 to 10 were found in the
 architecture, and faults 11 to 14 in a second round on the resets and the
-clock-domain crossing. Each fault changed the design as stated, and no
-requirement was eased.
+clock-domain crossing. Findings 15 to 21 came from a reading of the first
+full build's sign-off, flat timing and targets runs (section 3). Each fault
+changed the design as stated, and no requirement was eased.
 
 1. Faults
 =========
@@ -122,7 +123,8 @@ The faults are listed in the following table. Bench runs are named by their
      - The limits are split 1.9% to the top and 0.5% to the tile at full
        load, summing to 3% / 1.25. Each bump is fed at the straps under its
        landing pad.
-     - power-grid run of each level and the summed IR script, not yet run
+     - the sign-off ir check of each level and the summed drop in
+       ``make targets``
    * - 11
      - After a fabric reset the slave can raise a new request while the
        exchange side still holds the acknowledge of the withdrawn one,
@@ -141,7 +143,7 @@ The faults are listed in the following table. Bench runs are named by their
      - Each reset synchronizer is followed by two plain clocked flops, which
        drive every synchronous reset and gate enable.
      - four-state reset simulation, bench on the netlists, structural check
-       of the flat netlist (not yet written)
+       of the flat netlist
    * - 13
      - A read accepted while its bank is being written has nowhere to wait
        and is lost.
@@ -178,7 +180,79 @@ shows that each synchronizer's first stage feeds only its second, and that
 every synchronous reset and every forced gate enable at the top comes from
 a settling flop. It also shows the one path by which the early reset of a
 read port reaches synchronous logic, which the specification's reset
-section now describes. Both fail on damaged copies. Neither has been run on
-the routed netlists yet. The tile's gate-level bench runs are in run record
-R09, and so is the tile's power-grid run. The top's power-grid run, and
-with it the summed IR script of fault 10, wait for the routed top.
+section now describes. Both fail on damaged copies, and both pass on the routed netlists of run
+R18. The tile's gate-level bench runs are in run record R09. The power-grid
+runs of both levels and the summed drop of fault 10 are in run record R18:
+the tile's drop is 0.339% on VDD and 0.302% on VSS, the top's 1.674% and
+2.139%, and the sum at 1.25 times full load 2.517% and 3.052%, so VSS is
+still over (estimate, SRAM abstract model).
+
+3. Review of the first full build
+=================================
+
+The first full build's landed runs were read for classes of misses and
+weaknesses, with no flow run. The findings are listed in the following
+table, with the run that covers each and its state in run R18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state in R18
+   * - 15
+     - The 1,160 exchange bus inputs reach the tile pins with no top-level
+       cell. Hold misses by 6.8 ps at SS through the tile's timing view and
+       by 35.7 ps (SS) and 32.9 ps (FF) in flat timing, so the view reads
+       about 29 ps kind.
+     - serious
+     - An input strip along each outer edge with a port buffer per bus
+       input, 22 ps more uncertainty at the tile clock pins for the view's
+       missing derate, and the hold delay in the strip.
+     - sign-off and flat timing, both modes; the port buffer item and the
+       sign-off hold pass, and flat hold misses by 9.0 ps at SS into tile
+       2, from the budgets' reference (record R18)
+   * - 16
+     - 36 pins over the slew limit after the length repair was taken out of
+       global route.
+     - serious
+     - Length repair before global route, the rest in the ECO stage on the
+       routed database.
+     - sign-off electrical check; 58 pins over at SS, open
+   * - 17
+     - Clock slew of 104 ps at TT on 14 bank-select register pins.
+     - serious
+     - Leaf nets split from 30 um in the tree script, and the clock slew
+       at TT reported after the tree.
+     - sign-off clocks check; clock slew passes (42.0 ps at TT after the
+       tree)
+   * - 18
+     - The top's VSS drop of 1.928% against its 1.9% share, at a spine
+       repeater 7 um from a clock buffer.
+     - serious
+     - Local grid or density fix at the hot spot.
+     - sign-off ir check; the mirrored tiles' grid now keeps the spine's
+       lowest rail, and the worst point moved to clock buffers between
+       banks 4 and 5 at 2.139%, open
+   * - 19
+     - The partial-load ratio rests on two tiles at full and six at idle
+       power. Six tiles at full power would give 71% against 40%.
+     - serious
+     - Each tile copy's power taken from its own activity.
+     - ``make power-workloads`` and ``make targets``; 33.4% measured, pass
+   * - 20
+     - The top's insertion delay is near 800 ps at SS. Every port path pays
+       5% of it without common-path credit, and it drives clock power.
+     - moderate
+     - Reported by register group; made shallower where the other classes
+       call for it.
+     - ``make clock-groups`` (specification, section 3.3); a shallower tree
+       is open
+   * - 21
+     - The documents give the plan's outline, not the built one.
+     - moderate
+     - Sizes derived again from the frozen netlist.
+     - specification and integration notes, read at the release

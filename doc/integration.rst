@@ -70,8 +70,11 @@ Right   M4     ``scan_in``, ``scan_out`` of chains 8 to 15     y 93.612 to 61.83
 
 The 145 pins of each bus run from left to right as bits 0 to 63 of ``data``,
 bits 0 to 7 of ``check``, ``valid``, bits 64 to 127 of ``data`` and bits 8 to
-15 of ``check``, in ascending bit order and about 0.67 um apart. Each feeds
-one port buffer in the block's input strip just inside it. The pins on each
+15 of ``check``, in ascending bit order and about 0.67 um apart. A pin that
+would fall within 0.1 um of one of the spine grid's M5 straps (a pair every
+5.4 um from x = 3.0 um) is moved to the nearer clear side, so that its wire
+to the buffer clears the strap. Each pin feeds one port buffer in the
+block's input strip just inside it. The pins on each
 side run from the top down in the order of the table, by name and bit within a
 group and chain by chain with the input first among the scan ports. The side pins stay
 within the spine's height (60.48 to 196.56 um). The left side has 274 pins

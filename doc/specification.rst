@@ -21,7 +21,7 @@ its ports and registers is specified in *Dingo-XRF interface and
 programming*, and the tile boundary in *Dingo-XRF filter tile*.
 
 A figure taken from a run names the run. The floorplan of section 7 is that
-of run R17, and so are the clock figures of section 3.3. A
+of run R17, and the clock figures of section 3.3 are those of run R18. A
 figure marked *derived* is computed here from the specification's figures
 or from those of the named run. A figure marked *estimate* rests on the
 SRAM's abstract, typical-only model.
@@ -195,7 +195,7 @@ built. Each then gets a buffer of its own at the pin, fed from the tree net
 below the block-root gate that puts the pin about 60 ps ahead of the bank's
 write registers, as given in section 5.4.
 
-The clock arrival of run R17 by register group is given in the following
+The clock arrival of run R18 by register group is given in the following
 table, in ps. Each figure is the arrival of the active edge at a clock pin,
 midway between its early and late arrival with the derates of the
 constraints, and the skew is the latest less the earliest arrival of the
@@ -206,22 +206,29 @@ tree through the banks' typical-only model, so their row is an estimate.
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
 Group                       Clock     Pins   SS min   SS mean  SS max   SS skew  FF min   FF mean  FF max   FF skew
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
-always-on                   exch_clk     47    799.2    858.1    948.6    149.4    486.8    543.2    601.6    114.8
-bank-writes                 exch_clk   1112    854.5    883.7    916.8     62.3    572.1    585.4    606.9     34.8
-landing                     exch_clk   2408    857.9    881.2    934.9     77.1    565.5    580.4    623.3     57.8
-read-ports                  exch_clk   1728    833.3    863.2    908.5     75.2    509.1    578.7    611.8    102.7
-receive                     exch_clk     84    794.5    836.5    854.7     60.1    482.3    501.5    516.0     33.6
-status                      exch_clk    136    886.3    892.7    898.9     12.5    579.5    592.6    602.8     23.3
-other                       exch_clk   2409    838.9    913.0   1032.9    194.0    509.7    597.6    695.2    185.4
-other                       fab_clk     109     90.2    138.0    152.3     62.1     53.8     80.7     89.8     36.0
-tile clock pins             exch_clk      8    559.4    598.0    678.2    118.8    342.3    372.1    434.9     92.5
-bank clock pins (estimate)  exch_clk      8    784.0    824.8    857.1     73.1    529.6    547.2    560.2     30.6
+always-on                   exch_clk     47    820.9    855.4    921.1    100.3    509.6    540.9    592.8     83.2
+bank-writes                 exch_clk   1112    840.2    882.0    924.7     84.5    549.3    585.4    620.7     71.4
+landing                     exch_clk   2408    845.2    893.7    947.0    101.8    544.8    592.4    627.8     83.0
+read-ports                  exch_clk   1728    821.6    864.4    916.2     94.6    506.6    581.0    624.2    117.7
+receive                     exch_clk     84    827.0    834.9    846.0     19.0    496.8    502.1    519.5     22.7
+status                      exch_clk    136    853.9    859.3    871.7     17.8    552.2    563.8    569.8     17.7
+other                       exch_clk   2409    820.6    907.0    968.1    147.5    509.3    595.6    643.6    134.3
+other                       fab_clk     109     89.0    135.8    149.7     60.7     53.1     79.4     87.9     34.8
+tile clock pins             exch_clk      8    567.8    577.9    592.2     24.4    339.4    352.4    364.7     25.4
+bank clock pins (estimate)  exch_clk      8    797.7    832.0    868.8     71.1    523.8    553.6    582.2     58.5
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
 
-In this run the tile clock pins spread over 118.8 ps at SS, which puts the
-bus inputs of tile 1 short of hold and those of tile 0 short of setup. The
-tree is to hold them within a few picoseconds of one another, and this is
-open.
+In this run the tile clock pins lie within 24.4 ps of one another at SS,
+so the bus inputs meet setup and hold at every tile. Every register group
+still spreads over 85 to 148 ps at SS after routing, although the tree
+stage padded each leaf to one target, and the port registers miss the
+port skew limit of 50 ps by up to 17.6 ps at SS. The insertion delay of
+about 880 ps at SS is set by the latest branch, the tree below the word
+gate of ``g_bank[5].u_lower_select`` behind the block-root gate (951.9 ps
+estimated at the tree stage), to which every other leaf is padded. The
+bus inputs meet timing with this depth. The worst IR drop of run R18 lies
+among clock buffers of the logic column between banks 4 and 5, so the
+delay buffers of a deep tree add to it, and a shallower tree is open.
 
 The groups are those of the flow's tree stage. The always-on group holds the
 sync and counter, the exchange reset hold and the tile reset registers of
@@ -638,7 +645,7 @@ Partial load   two buses kept, without multicast                     partial
 Idle           compute phase with no reads                           idle
 =============  ====================================================  ==========
 
-The power of each workload in run R17, measured at TT with extracted
+The power of each workload in run R18, measured at TT with extracted
 parasitics and each part's own activity, is given in the following table.
 The banks are counted apart, at their Liberty power alone, since their
 model is typical-only (estimate).
@@ -646,9 +653,9 @@ model is typical-only (estimate).
 =============  ==========  =========  ===========  ==========
 Workload       Block (mW)  Of full    Tiles (mW)   Banks (mW)
 =============  ==========  =========  ===========  ==========
-Full load      73.41       100%       37.83        22.55
-Partial load   24.20       33.0%      10.67        22.55
-Idle           1.73        2.4%       0.22         1.03
+Full load      76.81       100%       37.82        22.55
+Partial load   25.68       33.4%      10.67        22.55
+Idle           2.46        3.2%       0.22         1.03
 =============  ==========  =========  ===========  ==========
 
 8.3 Power grid and IR drop

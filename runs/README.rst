@@ -62,6 +62,11 @@ R17     tile      f6dc8c2   sign-off PASS  +30.8     0           +8.7        -- 
                             (R16 tile)
 R17     top       01ea4df   GDS, sign-off  -3.3      -3.3        -73.5 SS,   0         93     60,080, 7,944 um2
                                 (full)                           -40.7 FF
+R18     tile      35edfda   sign-off PASS  +30.8     0           +8.7        0         0      24,836, 3,704 um2
+                            (clean)
+R18     top       35edfda   GDS, sign-off  +3.3      0           +17.7 SS,   0         5      62,584, 8,198 um2
+                            (full), make                         +0.5 FF
+                            signoff
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -91,6 +96,10 @@ The records:
 - R17 input strips with a port buffer for each bus input, and a fix at the
   cause of each of R16's misses: port buffers and clock slew pass, hold,
   markers, port skew and drop worse (``r17_input_strips.rst``)
+- R18 ``make signoff`` from a clean checkout after the strap clearance,
+  leaf balance, tile pin chains and the lower tiles' grid: the top passes
+  setup, hold and LVS; slew, port skew, VSS drop and five markers open
+  (``r18_clean_rebuild.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

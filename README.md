@@ -8,7 +8,7 @@ their match program names. The block top (`xrf_top`) holds the exchange
 cycle counter, an 8x8 write crossbar and eight 256x128 landing banks, two
 read ports for the compute phase and an AHB-Lite configuration slave.
 
-![The block: tiles, banks, input strips and spine logic, run R17](runs/images/xrf_top_block.png)
+![The block: tiles, banks, input strips and spine logic, run R18](runs/images/xrf_top_block.png)
 
 The specification is in `doc/`: *Dingo-XRF block specification*
 (structure, clocks, timing plan, floorplan, power and test),
@@ -19,30 +19,32 @@ the integration notes.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see below), with one
-later change to the block-root gate's enable. The filter tile signs off
-(SIGNOFF PASS, 28 checks, run R17 on R16's tile). The top was rebuilt in
-run R17 with an input strip of rows along each outer die edge, where each
-of the 1,160 exchange bus inputs now has its own port buffer, and with a
-fix at the cause of each of R16's other misses. Its full sign-off run ends
-in SIGNOFF FAIL with 22 checks passed, and, recorded with R17's pending
-rows (`runs/signoff.csv`), in SIGNOFF OPEN. The port buffer item, the clock slew
-at TT and the die area goal now pass, but R17 is worse than R16 in other
-classes, each traced to its cause in record R17:
+later change to the block-root gate's enable. Run R18 rebuilt both levels
+with one `make signoff` from a clean checkout (commit 35edfda). The filter
+tile signs off (SIGNOFF PASS, 28 checks). The top's sign-off run passes
+setup and hold at every corner in both modes, LVS, and 22 checks in all,
+and ends in SIGNOFF FAIL on its record and on two pending rows under which
+nothing fails any more; recorded with R18's pending rows
+(`runs/signoff.csv`) it ends in SIGNOFF OPEN. What is still open, each
+traced to its cause in record R18:
 
-- Hold misses by 73.5 ps at SS on the bus inputs into tile 1, and setup by
-  3.3 ps into tile 0, because the tile clock pins spread over 118.8 ps at
-  SS after routing (42.3 ps in R16).
-- 93 router markers, one LVS short and 14 DRC markers lie on M5 at the
-  die edge, where bus ports placed on the columns of the grid's M5 straps
-  meet VDD in the strips.
-- Port skew is 87 ps at SS against 50 ps, at an always-on register.
-- The top's VSS drop is 2.105% against its 1.9% share, and 38 pins miss
-  the slew limit at SS.
+- Slew: 58 pins over the limit at SS (worst 572.9 ps) and one over the
+  capacitance limit, on drivers too small for their routed nets, which
+  only an ECO on the routed database can mend.
+- Port skew: 67.6 ps at SS against 50 ps. Each leaf was padded to one
+  target at the tree stage, but every register group spreads over 85 to
+  148 ps after routing.
+- The top's VSS drop: 2.139% against its 1.9% share, among the clock
+  buffers of the logic column between banks 4 and 5, so the summed drop
+  at 1.25 times full load is 3.052% against 3%.
+- Five router markers and four DRC markers (M4 spacing to VSS, and at bank
+  4's pin edge).
+- Flat timing: hold misses into tile 2's bus capture (-9.0 ps at SS), and
+  at FF on port paths (-61.5 ps), where flat timing counts the port
+  budgets from a tile register about 100 ps ahead of the top's registers
+  that the sign-off run takes.
 
-Every known miss is listed in `signoff/pending` with its figure. `make
-signoff` was run in a clean clone of commit f6dc8c2, reusing R16's tile
-stages; it stopped at the top's ECO stage (fixed in commit 01ea4df), and
-its remaining parts were run on the built stages at 01ea4df (record R17).
+Every known miss is listed in `signoff/pending` with its figure.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
@@ -50,20 +52,20 @@ figure. Sign-off figures come from the `signoff` command's own extraction.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS) | R17 f6dc8c2 (tile of R16) |
-| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R17 f6dc8c2 |
-| Setup at SS with OCV, top | slack >= 0 | -3.3 ps at xb0_check[6] into tile 0 (one endpoint), sign-off; flat run -31.9 ps into tile 7's configuration write data register | R17 01ea4df |
-| Hold at SS, TT and FF, top | slack >= 0 | -73.5 ps SS, -54.7 ps TT, -40.7 ps FF on the bus inputs into the tile pins, both modes, sign-off; flat run -83.3 ps SS, -73.8 ps FF into tile 1's bus capture | R17 01ea4df |
-| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins for the views' missing derate; sign-off sdc check passes | R17; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 1.3% routed top (756 cells), 0.3% of the block | R17 752c47d |
-| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R17 f6dc8c2 |
-| Channels between tiles | at most 12 um | 6.048 um | R17 |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.619% VDD, 3.009% VSS (over), summed from the top (1.756%, 2.105%) and the tile (0.339%, 0.302%); the top's VSS drop is over its own 1.9% share; estimate, SRAM abstract model | R17 752c47d |
-| Idle and partial-load power | at most 15% and 40% of full load | 2.4% and 33.0% of 73.41 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R17 752c47d |
-| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R17 |
-| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R17 |
-| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R17 |
-| Cells at the top | 17,000 (estimate) | 60,080 routed, 7,944 um2, of them 22,989 buffers (1,160 port buffers) | R17 01ea4df |
+| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS) | R18 35edfda |
+| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R18 35edfda |
+| Setup at SS with OCV, top | slack >= 0 | +3.3 ps at the port buffer of xb0_check[6], sign-off; flat run +8.2 ps | R18 35edfda |
+| Hold at SS, TT and FF, top | slack >= 0 | +17.7 ps SS, +22.2 ps TT, +0.5 ps FF, both modes, sign-off; flat run -9.0 ps SS into tile 2's bus capture and -61.5 ps FF on port paths, from the budgets' reference (see above) | R18 35edfda |
+| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins for the views' missing derate; sign-off sdc check passes | R18; CI, every commit |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.5% routed top (290 cells), 0.1% of the block | R18 35edfda |
+| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R18 35edfda |
+| Channels between tiles | at most 12 um | 6.048 um | R18 35edfda |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.517% VDD, 3.052% VSS (over), summed from the top (1.674%, 2.139%) and the tile (0.339%, 0.302%); the top's VSS drop is over its own 1.9% share; estimate, SRAM abstract model | R18 35edfda |
+| Idle and partial-load power | at most 15% and 40% of full load | 3.2% and 33.4% of 76.81 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R18 35edfda |
+| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R18 |
+| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R18 |
+| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R18 |
+| Cells at the top | 17,000 (estimate) | 62,584 routed, 8,198 um2, of them 25,492 buffers (1,160 port buffers) | R18 35edfda |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
 | Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
@@ -81,11 +83,10 @@ notes); the measured power of every part of the block in each workload
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: the tile clock pin balance after routing, which sets the bus
-hold and setup window; the bus ports on the M5 strap columns; the port skew
-of the always-on registers; the top's VSS drop; slew on 38 pins; an ECO
-stage that inserts cells with an incremental route (a trial rerouted the
-whole die, record R17); flat timing; the release. `make signoff` exits with
+What is open: slew and capacitance on the routed top; the port skew; the
+top's VSS drop and with it the summed drop; five router markers and four
+DRC markers; flat timing, and which registers the block's port budgets
+count from; a shallower clock tree; the release. `make signoff` exits with
 an error while these are open.
 
 ### RTL freeze
@@ -143,13 +144,11 @@ The full build and sign-off run outside CI, since they take hours:
 Each of these has a `-damaged` target (for the scan and reset checks, a
 damaged copy within the target) that must fail, except `make signoff`,
 which runs the others. From a clean checkout with an empty build folder,
-`make signoff` took 2 hours 41 minutes to build both levels and run both
-sign-off runs on this machine's 15 cores (run R16, commit 60f2ff4; the
-tile's detailed routing 33 minutes, the top's 42 minutes, the top's
-sign-off run 33 minutes); with the stages already built, all of its parts
-took 1 hour 16 minutes (commit 2d11cd2). In run R17 the top's build
-from its floorplan took 1 hour 52 minutes on 10 threads (global route 46
-minutes, detailed routing 49), and its sign-off run 33 minutes. `make
+`make signoff` took 3 hours 33 minutes to build both levels and run its
+parts on this machine's 15 cores (run R18, commit 35edfda, in which the
+top's partial-load power run did not start; the tile's
+detailed routing 38 minutes, the top's global route 44 minutes and
+detailed routing 40 minutes, the top's sign-off run 34 minutes). `make
 handoff` takes about 3 minutes at `-j3`. The stages' keys hold the
 checkout's path, so a clone at another path builds every stage again.
 
