@@ -126,10 +126,57 @@ foreach {check scenes margin} [list setup SS $::env(ECO_SETUP_MARGIN) hold {SS F
     dict incr swapped $check [dict size $moves]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Slew by threshold swap
+# ----------------------------------------------------------------------------
+
+# A faster flavour of a net's driver sharpens the net's edge with no new
+# route. The drivers of the pins over the slew limit are swapped one step
+# where hold keeps ECO_HOLD_KEEP. A driver that is already SLVT, or a pin
+# whose net is too long for any flavour, needs a new cell instead.
+proc slew_drivers {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers $driver
+    }
+  }
+  list [sta::max_slew_violation_count] [lsort -unique $drivers]
+}
+
+dict set swapped slew 0
+for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+  lassign [slew_drivers $reports/slew_pass$pass.txt] count drivers
+  set moves [swap_candidates $drivers setup]
+  utl::info FLW 155 "slew pass $pass: $count pins over the limit, [dict size $moves] drivers to swap"
+  if {![dict size $moves]} {
+    break
+  }
+  dict for {name move} $moves {
+    lassign $move inst other
+    $inst swapMaster $other
+  }
+  dict incr swapped slew [dict size $moves]
+}
+
 if {[llength [$block getInsts]] != $instances} {
   utl::error FLW 152 "the ECO changed the cell count"
 }
-utl::info FLW 153 "[dict get $swapped setup] cells swapped faster for setup, [dict get $swapped hold] slower for hold"
+utl::info FLW 153 "[dict get $swapped setup] cells swapped faster for setup, [dict get $swapped hold] slower for hold,\
+  [dict get $swapped slew] faster for slew"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -152,9 +199,11 @@ if {[file exists $marker_file]} {
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
-write_report $reports/summary.txt [format "%-22s %8d\n%-22s %8d\n%-22s %8d\n" \
+write_report $reports/summary.txt [format "%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n" \
                                      "swapped for setup" [dict get $swapped setup] \
-                                     "swapped for hold" [dict get $swapped hold] "markers after" $markers]
+                                     "swapped for hold" [dict get $swapped hold] \
+                                     "swapped for slew" [dict get $swapped slew] \
+                                     "slew pins over after" [sta::max_slew_violation_count] "markers after" $markers]
 if {$markers} {
   utl::warn FLW 132 "$markers router DRC markers remain after the ECO, see $marker_file"
 }
