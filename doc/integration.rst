@@ -7,7 +7,7 @@ Dingo-XRF integration notes
 ==============================
 
 Dingo-XRF is the exchange receive filter and multicast lander of one cluster,
-delivered as one hardened block (``xrf_top``) of 471.744 x 257.04 um (run R17)
+delivered as one hardened block (``xrf_top``) of 471.744 x 257.04 um (run R18)
 that holds eight filter tiles and eight landing banks. Its ports and registers
 are specified in *Dingo-XRF interface and programming*, and its port budgets
 in *Dingo-XRF block specification*, section 6.
@@ -39,7 +39,7 @@ the slave's ``ahb_hreadyout`` to it on ``ahb_hready``. ``ahb_hburst``,
 
 The block is a rectangle with its origin at the lower left corner. Its
 floorplan is given in *Dingo-XRF block specification*, section 7, and the
-positions below are those of run R17 in block coordinates.
+positions below are those of run R18 in block coordinates.
 
 3.1 Pins
 --------
@@ -154,7 +154,7 @@ internal resets from the reset pins. Only these two modes are timed.
 
 ``make handoff`` builds the views of the following table for the block, and
 the same views of the tile as its abstract. It has built them from the final
-databases of run R16.
+databases of run R18.
 
 ===========  ================================================================
 View         Content

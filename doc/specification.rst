@@ -21,7 +21,7 @@ its ports and registers is specified in *Dingo-XRF interface and
 programming*, and the tile boundary in *Dingo-XRF filter tile*.
 
 A figure taken from a run names the run. The floorplan of section 7 is that
-of run R17, and the clock figures of section 3.3 are those of run R18. A
+of run R18, and so are the clock figures of section 3.3. A
 figure marked *derived* is computed here from the specification's figures
 or from those of the named run. A figure marked *estimate* rests on the
 SRAM's abstract, typical-only model.
@@ -467,7 +467,7 @@ sensor corner inside it. With a cell area *A*, an aspect of 2, a margin *m*
 and a corner *s*, the height *h* solves
 (2\ *h* - 2\ *m*)(*h* - 2\ *m*) - (*s* - *m*)\ :sup:`2` = *A* / 0.58. The
 core height is then rounded up to whole rows and the core width to whole
-sites. The tile of run R16, which run R17 places unchanged, is given in the
+sites. The tile of run R16, which run R18 rebuilt to the same figures, is given in the
 following table.
 
 ===========================  ================================================
@@ -560,7 +560,9 @@ on M4 and from M3.
 An input strip of top-level rows lies between each outer die edge and its
 tile row. Each bus input drives one port buffer (``BUFx2_ASAP7_75t_R``) in
 the strip's outer row, under its port and in bit order, and the buffer
-drives the tile pin. The hold cells that the bus inputs need are placed in
+drives the tile pin. A port that would fall within 0.1 um of one of the
+spine grid's M5 straps is moved to the nearer clear side, with its buffer,
+since its wire down to the buffer could not clear the strap (run R17). The hold cells that the bus inputs need are placed in
 the strip beside the buffers. The strip is sized for a port buffer and two
 hold cells (``HB4xp67_ASAP7_75t_R``) a bus input, 1.026 um of row, on half
 of the rows along the 100.32 um of a tile less its sensor corner. The 145

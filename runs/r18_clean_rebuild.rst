@@ -7,8 +7,10 @@ R18 Strap clearance, leaf balance and the lower tiles' grid
 =====================================================================
 
 Run R17 left the top in SIGNOFF OPEN with seven checks on pending rows.
-This run takes three of its causes to the flow and rebuilds both levels
+Run R18 takes three of its causes to the flow and rebuilds both levels
 with one ``make signoff`` from an empty build folder, at commit 35edfda.
+Run R19 then tried an ECO stage that inserts cells on R18's routed top
+(section 4).
 
 1. Bus pins on the M5 strap columns
 ===================================
@@ -79,25 +81,52 @@ VSS    2.105%           1.771%
 The new worst VSS point was at (284.85, 125.82 um), at the left edge of the
 bank row. Both figures rest on the banks' abstract model (estimate).
 
-4. ECO stage with cell insertion, second attempt
-================================================
+4. ECO stage with cell insertion (R19)
+=====================================
 
-The ECO stage still only swaps threshold flavours. A second script, not
-committed, extended it with the recipe of an incremental ECO: after the
-swaps, fillers removed, ``global_route -start_incremental``,
-``repair_design`` and ``repair_timing`` for setup and hold, every
-unchanged cell locked around ``detailed_placement``, the wires of every
-net whose pins changed or moved destroyed, ``global_route
--end_incremental``, ``detailed_route`` with a retry on DRT-1231, then
-antennas, fill and extraction. On R17's routed database its edits took a
-few minutes: 155 repeaters and 151 hold buffers added, 50 cells resized
-and 716 nets to route again, and the estimated hold at SS went from -73.5
-to -58.3 ps. Its detailed route worked through every region of the die in
-its first pass: the run's count of violations reached 1,154 at 20% of the
-pass and 6,662 at 80% after more than 20 minutes on 6 threads, and a probe
-with no net changed counted 147 at 20%. It was stopped there to leave the
-machine's memory to this run's routing, so it never reached fill and
-extraction, and whether the later passes converge is not known.
+The ECO stage of R18 only swaps threshold flavours, and the slew misses
+of section 6 need new cells on the routed database. The stage was
+extended with the recipe of an incremental ECO: after the swaps,
+``global_route -start_incremental``, ``repair_design`` and
+``repair_timing`` for setup and hold, every unchanged cell locked around
+``detailed_placement``, the wires of every net whose pins changed or moved
+destroyed, ``global_route -end_incremental``, and ``detailed_route`` with
+one retry on DRT-1231, then antennas and extraction. Two earlier trials of
+the same recipe had been stopped in the router's first passes (on R16's
+database in its second pass, record R17; on R17's at 80% of the first
+pass). Run R19 ran it as the flow's ECO stage (commit 88b95bf) on R18's
+routed top, on 12 threads, to its end.
+
+Its edits took a few minutes: ``repair_design`` found 192 slew and 13
+capacitance violations with its 20% margins, resized 50 cells and
+inserted 147 buffers on 155 nets, and the hold repair added 25 hold
+buffers, so 172 cells were added and 438 nets went back to the router.
+The router then worked through the whole die:
+
+::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 7517.        (14 min 25 s)
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 822.         (14 min 39 s)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_bank\[2\].u_write.bank_wdata\[29\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0175] 1 nets without pin access routed again: _06556_
+   ...
+   [INFO DRT-0199]   Number of violations = 8339.        (retry, 14 min 50 s)
+   [INFO DRT-0199]   Number of violations = 1644.        (13 min 32 s)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_bank\[7\].u_upper_select.word_data\[57\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0176] detailed routing stopped twice on pin access
+
+Both stops came at the start of the third pass, on a flop pin of a net
+that the ECO had not touched, and the retry, with the first net's wires
+destroyed, routed the whole die again before it stopped on another. The
+stage took 68 minutes and 25.5 GB. Why the router finds no access point
+there in the ECO session, when the same pins routed in the route stage,
+is not known. This is the third attempt at an inserting ECO stage that
+did not finish. The stage is back to R18's script (commit e210409), and
+the build's ECO and final stages are R18's.
 
 5. The run
 ==========
@@ -132,7 +161,10 @@ most 42.0 ps.
 The top's sign-off run ends in SIGNOFF FAIL with 22 checks passed. slack
 and lvs fail only because nothing fails under their pending rows any
 more, and record fails on the changed figures. routing, drc, clocks, ir
-and electrical are open. The following table compares it with R17.
+and electrical are open. With R18's pending rows, ``signoff run -j 12
+signoff/xrf_top.toml --record`` on the same build at commit 6c9ea62 ends
+in SIGNOFF OPEN with 24 checks passed and the same five open, and wrote
+``runs/signoff.csv``. The following table compares it with R17.
 
 ==========================  ======================  ==============================
 Item                        R17                     R18
@@ -225,3 +257,44 @@ full-load power, so they are upper bounds. The tile's own runs give
 partial load and 1.03 mW at idle, at their Liberty power alone
 (estimate). SLVT cells are 0.5% of the top and 0.1% of the block, and the
 channels 6.048 um.
+
+Hand-off. ``make -j3 handoff HANDOFF_RUN=R18`` built the 32 views and the
+manifest from R18's final databases in 212 s (commit 6c9ea62, whose flow
+is R18's).
+
+7. Slew by threshold swap (R20)
+===============================
+
+Most of the slew misses are drivers a little too weak for their routed
+nets. A faster threshold flavour of the driver keeps the cell's outline
+and pins, so it needs no new route. The ECO stage now takes, after its
+setup and hold swaps, the driver of every pin over the slew limit and
+swaps it one step faster where hold keeps its 20 ps margin (commit
+e0b276b). A trial of the stage and the final stage on R18's routed
+database, outside the build folder, gave in the flow's own extraction:
+
+::
+
+   [INFO FLW-0155] slew pass 1: 58 pins over the limit, 22 drivers to swap
+   [INFO FLW-0155] slew pass 2: 29 pins over the limit, 0 drivers to swap
+   [INFO FLW-0153] 195 cells swapped faster for setup, 17 slower for hold,
+     22 faster for slew
+
+Setup (+2.1 ps) and hold (+19.7 ps SS, +2.0 ps FF) stayed as they were in
+the flow's timing, and SLVT cells went from 290 to 310. The 29 pins left
+are driven by cells that are SLVT already, by registers, or by nets too
+long for any flavour, such as ``place12123/A`` (551.6 ps, from 572.9 ps),
+and need new cells.
+
+8. Not run or not checked
+=========================
+
+- The top's partial-load power run of ``make signoff`` did not start (see
+  section 6); it was run by hand with the recipe's options.
+- The inserting ECO stage of R19 did not finish, so 29 slew misses and the
+  capacitance miss have no repair on the routed database yet.
+- Which registers the block's port budgets count from, the top's own (as
+  the sign-off run) or every register with the tiles' (as flat timing), is
+  not settled, and flat timing fails on that difference at FF.
+- The release and a hand-off from a signed-off run: the top is not signed
+  off.

@@ -25,7 +25,8 @@ tile signs off (SIGNOFF PASS, 28 checks). The top's sign-off run passes
 setup and hold at every corner in both modes, LVS, and 22 checks in all,
 and ends in SIGNOFF FAIL on its record and on two pending rows under which
 nothing fails any more; recorded with R18's pending rows
-(`runs/signoff.csv`) it ends in SIGNOFF OPEN. What is still open, each
+(`runs/signoff.csv`, commit 6c9ea62) it ends in SIGNOFF OPEN with 24
+checks passed. What is still open, each
 traced to its cause in record R18:
 
 - Slew: 58 pins over the limit at SS (worst 572.9 ps) and one over the
@@ -83,11 +84,15 @@ notes); the measured power of every part of the block in each workload
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: slew and capacitance on the routed top; the port skew; the
-top's VSS drop and with it the summed drop; five router markers and four
-DRC markers; flat timing, and which registers the block's port budgets
-count from; a shallower clock tree; the release. `make signoff` exits with
-an error while these are open.
+What is open: slew and capacitance on the routed top, where threshold
+swaps in the ECO stage take about half of the misses (commit e0b276b,
+record R18), and an ECO stage that inserts cells has not finished in
+three attempts (the last, run R19, stopped twice on the router's pin
+access); the port skew; the top's VSS
+drop and with it the summed drop; five router markers and four DRC
+markers; flat timing, and which registers the block's port budgets count
+from; a shallower clock tree; the release. `make signoff` exits with an
+error while these are open.
 
 ### RTL freeze
 
@@ -123,8 +128,12 @@ levels, takes the tile through placement and the top through synthesis,
 runs `signoff run --early` on both levels, holds the placed tile to the
 floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
 on a damaged copy), and shifts a pattern through every tile scan chain.
-On 3 cores with 2 threads a run it took 839 s in a clean clone with an empty
-HOME (commit 24eb7c7), against 1,250 s with its parts one after another.
+With `CORES=3 NUM_THREADS=2` it took 797 s in a clean clone with an empty
+HOME (commit d9fef16), beside a 12-thread flow run. Its parts, each run
+alone on 3 cores at commit 35edfda, took 1,462 s one after another: the
+mutant runs 894 s (74% of the work, the top's 633 s), tile placement 190
+s, the early checks 120 s, the bench 103 s, the scan shift 93 s and the
+top's synthesis 48 s.
 
 The full build and sign-off run outside CI, since they take hours:
 
