@@ -45,7 +45,7 @@ set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
 # M1 to M6 follow the platform's own grid in the spine. M7 to M9 run over the
 # whole die, M7 onto the tiles' M6 stripes and the spine's M6, and each rail
-# of M8 and M9 has one 1.6 um strap every 10 um. Offsets are strap centres.
+# of M8 and M9 has one 1.4 um strap every 5 um. Offsets are strap centres.
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -60,11 +60,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# Under every pad column a VDD strap lies 2.5 um left of the bump centre and a
-# VSS strap 2.5 um right of it, so each pad covers straps of its own rail.
-set m9_offset [expr {fmod($bump_x0 - 2.5, 10.0)}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset
+# The M8 and M9 mesh carries the whole block's current to the bumps. With
+# one 1.6 um strap of each rail every 10 um, VSS dropped 2.139% against the
+# top's 1.9% share in run R18, highest midway between two bumps in the
+# logic column between banks 4 and 5, and above the spine the drop grew
+# with the distance from the nearest bump. The deck allows straps of at most
+# 2 um, so the mesh takes twice as many straps instead.
+# Under every pad column a VDD strap lies 1.25 um left of the bump centre and
+# a VSS strap 1.25 um right of it, so each 16 um pad covers three whole
+# straps of each rail.
+set m9_offset [expr {fmod($bump_x0 - 1.25, 5.0)}]
+add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 5.0 -offset 1.7
+add_pdn_stripe -grid top -layer M9 -width 1.4 -spacing 1.1 -pitch 5.0 -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -148,8 +155,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Bump sources
 # ----------------------------------------------------------------------------
 
-# Sign-off feeds each bump at the M9 straps of its rail under its pad, three
-# points along each strap. The points go out as power sources.
+# Sign-off feeds each bump at the M9 straps of its rail that lie wholly under
+# its pad, three points along each strap. The points go out as power sources.
 proc strap_centres {net layer} {
   set centres {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -157,10 +164,11 @@ proc strap_centres {net layer} {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
         continue
       }
-      lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend centres [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                         [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]]
     }
   }
-  lsort -real -unique $centres
+  lsort -real -index 0 -unique $centres
 }
 
 set straps(VDD) [strap_centres VDD M9]
@@ -175,7 +183,8 @@ for {set row 0} {$row < $rows} {incr row} {
     set y [expr {$bump_y0 + $row * $bump_pitch}]
     set found 0
     foreach strap $straps($net) {
-      if {abs($strap - $x) < $pad_size / 2} {
+      lassign $strap strap width
+      if {abs($strap - $x) + $width / 2 <= $pad_size / 2} {
         foreach dy {-6 0 6} {
           lappend sources($net) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
         }
