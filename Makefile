@@ -308,8 +308,9 @@ flat-timing:
 
 # The bad inputs are a copy of the top's SPEF with the nets into every
 # tile's enable pin 1000 times heavier, which must fail the enable path of
-# every tile, a copy of the tile's SPEF with every tenth net left out, and a
-# tile SPEF that is missing.
+# every tile, a copy of the tile's SPEF with every tenth net left out, a
+# tile SPEF that is missing, and a copy of the functional SDC whose budgets
+# name a clock alone, without the mean arrival's reference.
 FLAT_DAMAGED = $(FLAT_OUT)/damaged
 
 flat-timing-damaged:
@@ -327,7 +328,13 @@ flat-timing-damaged:
 	! $(FLAT_RUN) NO_SPEF=0 FLAT_CORNERS=SS FLAT_MODES=func FLAT_OUT=$(FLAT_DAMAGED)/missing \
 	  FLAT_TILE_SPEF=$(FLAT_DAMAGED)/missing.spef tclsh checks/flat_timing.tcl >$(FLAT_DAMAGED)/missing.log
 	grep -qE '^FAIL  setup +inputs +FLAT_TILE_SPEF .*missing.spef' $(FLAT_DAMAGED)/missing.log
-	@echo "flat timing: fails on the slow enable nets, the sparse tile SPEF and the missing one"
+	mkdir -p $(FLAT_DAMAGED)/constraints
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' constraints/xrf_top.func.sdc \
+	  >$(FLAT_DAMAGED)/constraints/xrf_top.func.sdc
+	! $(FLAT_RUN) NO_SPEF=0 FLAT_CORNERS=SS FLAT_MODES=func FLAT_OUT=$(FLAT_DAMAGED)/budgets \
+	  FLAT_CONSTRAINTS=$(FLAT_DAMAGED)/constraints tclsh checks/flat_timing.tcl >$(FLAT_DAMAGED)/budgets.log
+	grep -qE '^FAIL  SS/func +budgets .* has 0 budget references' $(FLAT_DAMAGED)/budgets.log
+	@echo "flat timing: fails on the slow enable nets, the sparse tile SPEF, the missing one and an SDC without budget references"
 
 # ----------------------------------------------------------------------------
 # Full build and sign-off

@@ -146,7 +146,7 @@ if {[info commands report_checks] eq ""} {
   }
   append text "Run           [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S}]\n\n"
   append text "The port budgets of the top count from the register nearest the mean clock\n"
-  append text "arrival over every register of the flat design, the tiles' included. A path\n"
+  append text "arrival at the top's own registers, as in the top's sign-off run. A path\n"
   append text "that starts or ends at a bank rests on its typical-only model and is marked\n"
   append text "as an estimate.\n\n"
   append text "[join [lsearch -all -inline -not -regexp $lines {^done }] \n]\n\n$verdict\n"
@@ -430,23 +430,69 @@ if {[catch {
   # Constraints of the mode, with the clocks propagated
   # --------------------------------------------------------------------------
 
-  # The port budgets count from the mean arrival over every register that the
-  # session sees, which here includes the tiles' registers.
+  # The top's port budgets count from the mean clock arrival at the top's
+  # own registers, as in the top's sign-off run, which sees each tile through
+  # its timing view. Linked flat, the SDC's reference would take the mean
+  # over the tiles' registers too, which at FF lay 100 ps ahead of the top's
+  # in run R18. Each reference of the SDC is therefore replaced by the
+  # register of the top nearest that mean at this corner.
+  proc top_reference {name} {
+    set clock [get_clocks $name]
+    foreach other [all_clocks] {
+      if {![$other is_propagated]} {
+        set_propagated_clock $other
+      }
+    }
+    set edge_time [sta::time_sta_ui [$clock time rise]]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      set instance [$pin instance]
+      set cell [get_name [$instance cell]]
+      if {[owning_tile $instance] ne "" || $cell in $::typical_cells || [string match ICG* $cell]} continue
+      set times {}
+      foreach side {min max} {
+        set time [get_property $pin arrival_${side}_rise]
+        if {[string is double -strict $time] && abs($time) < 1e20} {
+          lappend times $time
+        }
+      }
+      if {[llength $times] == 2} {
+        lappend arrivals [list [expr {([tcl::mathop::+ {*}$times]) / 2.0 - $edge_time}] $pin]
+      }
+    }
+    if {![llength $arrivals]} {
+      stop budgets "no register of the top has an arrival of $name"
+    }
+    set mean 0.0
+    foreach entry $arrivals {
+      set mean [expr {$mean + [lindex $entry 0]}]
+    }
+    set mean [expr {$mean / [llength $arrivals]}]
+    set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
+      list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
+    }]] 0 1]
+    lappend ::references [format "%s at %s (mean %.1f ps over %d registers)" $name \
+                            [full_name $nearest] $mean [llength $arrivals]]
+    list -clock $name -reference_pin $nearest
+  }
+
   set ::clock_tree_built 1
-  set messages [captured {read_sdc $root/constraints/$top.$mode.sdc}]
+  set ::references {}
+  set sdc [setting FLAT_CONSTRAINTS $root/constraints]/$top.$mode.sdc
+  set text [read_text $sdc]
+  set calls [regexp -all {at_mean_arrival} $text]
+  set replaced [regsub -all {\[at_mean_arrival ([A-Za-z_][A-Za-z0-9_]*)\]} $text {[top_reference \1]} text]
+  if {!$calls || $replaced != $calls} {
+    stop budgets "$sdc has $calls budget references, of which $replaced name a clock alone"
+  }
+  write_text $dir/constraints.sdc $text
+  set messages [captured {read_sdc $dir/constraints.sdc}]
   puts -nonewline $messages
   set warnings [complaints $messages]
   if {[llength $warnings]} {
     stop constraints "[llength $warnings] messages from the SDC, the first '[lindex $warnings 0]'"
   }
-
-  set origins {}
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    if {[regexp {^([^,]+),(.+)$} $key -> clock pin]} {
-      lappend origins "$clock at $pin"
-    }
-  }
-  lappend lines [line note $session budgets "mean arrival of [expr {[llength $origins] ? [join $origins {, }] : {no clock}}]"]
+  lappend lines [line note $session budgets "mean arrival at the top's registers of [join $::references {, }]"]
 
   # The SDC propagates its clocks once ::clock_tree_built is set. Setting them
   # again would time the whole design once more, so it is done only where

@@ -103,6 +103,248 @@ proc failing_pins {check scene margin} {
   list [llength $ends] [lsort -unique $pins]
 }
 
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# The tree stage pads each leaf to one target against estimated wires, and
+# routing then spreads the leaves again: in run R18 the port registers lay
+# up to 67.6 ps ahead of the mean of all registers at SS and 81.6 ps at FF,
+# against the specification's port skew of 50 ps. Each early leaf sits
+# behind a chain of delay buffers of one flavour, so the chain buffers of a
+# leaf that drives an early port register are swapped to the slower
+# threshold a few at a time, and arrivals are timed again after each pass.
+# The swaps leave every route in place.
+proc clock_arrival {pin scene} {
+  set times {}
+  foreach side {min max} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $scene " [$path tag]]} {
+        set found [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+    if {$found eq ""} {
+      return ""
+    }
+    lappend times $found
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+# Registers of the clock that a port reaches or that reach a port. Scan and
+# test inputs carry no functional timing.
+proc port_registers {clock} {
+  set found [dict create]
+  set ports [get_ports -quiet -filter "direction == input" *]
+  foreach port $ports {
+    set name [get_full_name $port]
+    if {[regexp {^(scan_in\[\d+\]|scan_en|test_mode)$} $name] || [llength [get_clocks -quiet $name]]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach port [get_ports -quiet -filter "direction == output" *] {
+    if {[string match scan_out* [get_full_name $port]]} {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![get_property $pin is_port]} {
+        dict set found [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set registers {}
+  foreach name [dict keys $found] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/CLK]
+    if {[llength $pin] && [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+# Mean clock arrival over every flop of the clock, as sign-off takes it. The
+# timer brings arrivals up to date only when asked for a slack.
+proc register_means {clock scenes} {
+  worst_slack -max
+  set sums [dict create]
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    foreach scene $scenes {
+      set time [clock_arrival $pin $scene]
+      if {$time ne ""} {
+        dict lappend sums $scene $time
+      }
+    }
+  }
+  dict map {scene times} $sums {expr {[tcl::mathop::+ {*}$times] / double([llength $times])}}
+}
+
+# The chain of delay buffers above a flop's leaf driver, nearest the leaf first
+proc delay_chain {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm CLK] getNet]
+  set chain {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clock_pad_* [$driver getName]]} {
+      if {[llength $chain] || $driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+        return $chain
+      }
+    } else {
+      lappend chain $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Flops below a chain, through buffers and clock gates
+proc leaf_flops {chain} {
+  set flops {}
+  set nets [list [[[lindex $chain 0] findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        if {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+          lappend flops [get_pins [$inst getName]/CLK]
+        }
+        continue
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend nets [$term getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+set port_clock  $::env(CLOCK_PORT)
+set port_scenes {SS FF}
+set port_skew   $::env(ECO_PORT_SKEW)
+set slower_master [[ord::get_db] findMaster [string map {_L _R} $::env(CLOCK_DELAY_BUFFER)]]
+set port_pins   [port_registers $port_clock]
+
+# Leaves of the early port registers, each with its chain and flops
+set leaves [dict create]
+foreach pin $port_pins {
+  set chain [delay_chain $pin]
+  if {[llength $chain]} {
+    dict set leaves [[lindex $chain 0] getName] [list $chain [leaf_flops $chain]]
+  }
+}
+
+# Worst hold slack at the data and scan inputs of a leaf's flops
+proc leaf_hold {flops} {
+  set worst 1e9
+  foreach pin $flops {
+    foreach input [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+      if {[get_property $input is_clock]} {
+        continue
+      }
+      set slack [get_property $input slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# A swap is made only where the leaf's latest flop stays within the skew
+# after the largest change that one swap has given so far at each corner. A
+# later leaf takes hold slack from the paths into it, so a swap that leaves
+# a path into the leaf under ECO_HOLD_MARGIN is undone and the leaf left as
+# it is.
+set step [dict create SS $::env(ECO_CLOCK_STEP_PS) FF [expr {$::env(ECO_CLOCK_STEP_PS) / 2.0}]]
+set clock_swaps 0
+set clock_undone 0
+set last [dict create]
+set frozen [dict create]
+for {set pass 1} {$pass <= $::env(ECO_CLOCK_PASSES)} {incr pass} {
+  set means [register_means $port_clock $port_scenes]
+  set worst 0.0
+  set moves {}
+  dict for {key entry} $leaves {
+    lassign $entry chain flops
+    set need -1e9
+    set room 1e9
+    foreach scene $port_scenes {
+      set times [lmap pin $flops {clock_arrival $pin $scene}]
+      set times [lsearch -all -inline -not -exact $times ""]
+      if {![llength $times]} {
+        continue
+      }
+      set mean   [dict get $means $scene]
+      set latest [tcl::mathfunc::max {*}$times]
+      set early  [expr {$mean - [tcl::mathfunc::min {*}$times]}]
+      set late   [expr {$latest - $mean}]
+      if {[dict exists $last $key $scene]} {
+        set change [expr {$latest - [dict get $last $key $scene]}]
+        dict set step $scene [expr {max([dict get $step $scene], $change)}]
+      }
+      dict set last $key $scene $latest
+      set need [expr {max($need, $early - $port_skew)}]
+      set room [expr {min($room, $port_skew - $late - [dict get $step $scene])}]
+    }
+    foreach pin $flops {
+      if {[lsearch -exact $port_pins $pin] < 0} {
+        continue
+      }
+      foreach scene $port_scenes {
+        set time [clock_arrival $pin $scene]
+        if {$time ne ""} {
+          set worst [expr {max($worst, abs($time - [dict get $means $scene]))}]
+        }
+      }
+    }
+    set free [lmap buffer $chain {expr {[[$buffer getMaster] getName] eq $::env(CLOCK_DELAY_BUFFER) ? $buffer : [continue]}}]
+    if {$need > 0 && $room >= 0 && [llength $free] && ![dict exists $frozen $key]} {
+      lappend moves $key [lindex $free 0]
+    }
+  }
+  utl::info FLW 156 [format "clock pass %d: %d port registers on %d padded leaves, worst %.1f ps from the mean,\
+    steps %.1f and %.1f ps, %d leaves to delay" $pass [llength $port_pins] [dict size $leaves] $worst \
+    [dict get $step SS] [dict get $step FF] [expr {[llength $moves] / 2}]]
+  if {![llength $moves]} {
+    break
+  }
+  set faster_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  foreach {key buffer} $moves {
+    $buffer swapMaster $slower_master
+    incr clock_swaps
+  }
+  foreach {key buffer} $moves {
+    if {[leaf_hold [lindex [dict get $leaves $key] 1]] < $::env(ECO_HOLD_MARGIN)} {
+      $buffer swapMaster $faster_master
+      dict set frozen $key 1
+      incr clock_swaps -1
+      incr clock_undone
+    }
+  }
+}
+utl::info FLW 157 "$clock_swaps clock delay buffers swapped slower, $clock_undone swaps undone for hold"
+report_corner_timing $reports/after_clock $corners
+
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
 set swapped [dict create setup 0 hold 0]
@@ -175,8 +417,8 @@ for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
 if {[llength [$block getInsts]] != $instances} {
   utl::error FLW 152 "the ECO changed the cell count"
 }
-utl::info FLW 153 "[dict get $swapped setup] cells swapped faster for setup, [dict get $swapped hold] slower for hold,\
-  [dict get $swapped slew] faster for slew"
+utl::info FLW 153 "$clock_swaps clock delay buffers swapped slower, [dict get $swapped setup] cells faster for setup,\
+  [dict get $swapped hold] slower for hold, [dict get $swapped slew] faster for slew"
 
 # ----------------------------------------------------------------------------
 # Reports
