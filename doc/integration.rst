@@ -126,13 +126,13 @@ Rails           VDD and VSS alternate along the rows and the columns, VDD
                 where the column and row numbers add up to an even number
 Landing pad     16 um across
 Feed points     three points 6 um apart, centred on the bump, along each M9
-                strap of its rail under its pad, 150 for VDD and 144 for VSS
+                strap of its rail wholly under its pad, 225 for each rail
 ==============  ==============================================================
 
-The M9 straps are 1.6 um wide, one of each rail every 10 um. Under each bump
-column a VDD strap lies 2.5 um left of the bump centre and a VSS strap 2.5 um
-right of it, so each pad covers straps of its own rail, two of them except
-for the two VSS bumps of the first column, which have one. The block's IR
+The M8 and M9 straps are 1.4 um wide, one of each rail every 5 um. Under
+each bump column a VDD strap lies 1.25 um left of the bump centre and a VSS
+strap 1.25 um right of it, so each pad covers three whole straps of its own
+rail. The block's IR
 limit assumes that each bump is fed at these points. The block routes
 signals up to M7 and power on M8 and M9 over all of its area, so chip
 signals are not routed across it.

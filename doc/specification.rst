@@ -616,8 +616,9 @@ VDD and VSS alternating along the rows and the columns. With landing pads of
 16 um, 9 pitches fit across the die and 4 up it, so the array has 10 columns
 and 5 rows, 50 bumps of which 25 are VDD and 25 VSS (derived). The nearest
 bumps of the same rail are about 71 um apart on the diagonal (derived). Each
-bump column has a VDD strap of the M9 mesh 2.5 um left of the bump centre and
-a VSS strap 2.5 um right of it, so each pad covers straps of its own rail. The
+bump column has a VDD strap of the M9 mesh 1.25 um left of the bump centre
+and a VSS strap 1.25 um right of it, and the straps of each rail repeat every
+5 um, so each pad covers three whole straps of its own rail. The
 bump positions are given in *Dingo-XRF integration notes*, section 4.
 
 8. Power
@@ -667,9 +668,12 @@ The tile's grid runs from M1 to M6, and its power pins are M6 stripes. The
 top has a grid of its own from M1 to M6 in the spine and the input strips.
 It adds M7 straps over the whole die, which land on the tile stripes and on
 that grid, and an M8 and M9 mesh fed from the bumps, in which each rail has
-one 1.6 um strap every 10 um on each layer. The IR analysis feeds each bump
-at three points along each M9 strap of its rail under its landing pad, not
-at one point.
+one 1.4 um strap every 5 um on each layer. The deck allows M8 and M9 straps
+of at most 2 um, so the mesh takes its metal in more straps rather than
+wider ones. With one 1.6 um strap every 10 um, VSS dropped 2.139% at full
+load in run R18 against the top's 1.9% share. The IR analysis feeds each
+bump at three points along each M9 strap of its rail wholly under its
+landing pad, not at one point.
 
 The static drops of the two levels add, and the limit holds at 1.25 times
 full-load power, so the two levels share 3% / 1.25 = 2.4% at full load

@@ -248,17 +248,7 @@ ECO_HOLD_KEEP    = 20
 ECO_HOLD_MARGIN  = 5
 ECO_SETUP_KEEP   = 40
 ECO_PASSES       = 4
-
-# A leaf with a port register more than ECO_PORT_SKEW ahead of the mean gets
-# one slower delay buffer a pass, for at most ECO_CLOCK_PASSES passes, while
-# its latest flop stays ECO_PORT_SKEW behind the mean after one more step.
-# ECO_CLOCK_STEP_PS is the first estimate of a step at SS (half at FF),
-# which the passes raise to the largest change seen.
-ECO_PORT_SKEW     = 35
-ECO_CLOCK_STEP_PS = 15
-ECO_CLOCK_PASSES  = 16
-ECO_VARS         = ECO_SCRIPT ECO_SETUP_MARGIN ECO_HOLD_KEEP ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_PASSES \
-                   ECO_PORT_SKEW ECO_CLOCK_STEP_PS ECO_CLOCK_PASSES CLOCK_PORT CLOCK_DELAY_BUFFER
+ECO_VARS         = ECO_SCRIPT ECO_SETUP_MARGIN ECO_HOLD_KEEP ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_PASSES
 
 # The first pass routes with the block-root gate's enable path and the hold
 # misses that the tree leaves (runs R08 and R10) still open, so that the
