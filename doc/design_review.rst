@@ -182,17 +182,17 @@ a settling flop. It also shows the one path by which the early reset of a
 read port reaches synchronous logic, which the specification's reset
 section now describes. Both fail on damaged copies, and both pass on the routed netlists of run
 R18. The tile's gate-level bench runs are in run record R09. The power-grid
-runs of both levels and the summed drop of fault 10 are in run record R18:
-the tile's drop is 0.339% on VDD and 0.302% on VSS, the top's 1.674% and
-2.139%, and the sum at 1.25 times full load 2.517% and 3.052%, so VSS is
-still over (estimate, SRAM abstract model).
+runs of both levels and the summed drop of fault 10 are in run record R21:
+the tile's drop is 0.339% on VDD and 0.302% on VSS, the top's 1.380% and
+1.628%, and the sum at 1.25 times full load 2.149% and 2.413%, within 3%
+(estimate, SRAM abstract model).
 
 3. Review of the first full build
 =================================
 
 The first full build's landed runs were read for classes of misses and
 weaknesses, with no flow run. The findings are listed in the following
-table, with the run that covers each and its state in run R18.
+table, with the run that covers each and its state in run R22.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ table, with the run that covers each and its state in run R18.
      - Failing case
      - Severity
      - Fix
-     - Covered by, state in R18
+     - Covered by, state in R22
    * - 15
      - The 1,160 exchange bus inputs reach the tile pins with no top-level
        cell. Hold misses by 6.8 ps at SS through the tile's timing view and
@@ -212,16 +212,17 @@ table, with the run that covers each and its state in run R18.
      - An input strip along each outer edge with a port buffer per bus
        input, 22 ps more uncertainty at the tile clock pins for the view's
        missing derate, and the hold delay in the strip.
-     - sign-off and flat timing, both modes; the port buffer item and the
-       sign-off hold pass, and flat hold misses by 9.0 ps at SS into tile
-       2, from the budgets' reference (record R18)
+     - sign-off and flat timing, both modes; the port buffer item passes,
+       and with the top's own budget reference flat timing passes into the
+       tiles at SS and FF; one shift hold at FF on a tile scan output
+       misses by 0.06 ps at sign-off and 7.9 ps flat (record R21)
    * - 16
      - 36 pins over the slew limit after the length repair was taken out of
        global route.
      - serious
      - Length repair before global route, the rest in the ECO stage on the
        routed database.
-     - sign-off electrical check; 58 pins over at SS, open
+     - sign-off electrical check; 27 pins over at SS, open
    * - 17
      - Clock slew of 104 ps at TT on 14 bank-select register pins.
      - serious
@@ -234,9 +235,8 @@ table, with the run that covers each and its state in run R18.
        repeater 7 um from a clock buffer.
      - serious
      - Local grid or density fix at the hot spot.
-     - sign-off ir check; the mirrored tiles' grid now keeps the spine's
-       lowest rail, and the worst point moved to clock buffers between
-       banks 4 and 5 at 2.139%, open
+     - sign-off ir check; 1.628% on VSS after the M8 and M9 mesh took
+       twice as many straps (record R21), pass
    * - 19
      - The partial-load ratio rests on two tiles at full and six at idle
        power. Six tiles at full power would give 71% against 40%.

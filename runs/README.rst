@@ -67,6 +67,10 @@ R18     tile      35edfda   sign-off PASS  +30.8     0           +8.7        0  
 R18     top       35edfda   GDS, sign-off  +3.3      0           +17.7 SS,   0         5      62,584, 8,198 um2
                             (full), make                         +0.5 FF
                             signoff
+R21     top       a780023,  sign-off       --        --          --          0         5      62,584
+                  c173452   stopped                                                             
+R22     top       bb10e49   GDS, sign-off  +3.1      0           +21.0 SS,   0         5      62,584, 8,198 um2
+                            (full)                               -0.06 FF
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -100,6 +104,11 @@ The records:
   leaf balance, tile pin chains and the lower tiles' grid: the top passes
   setup, hold and LVS; slew, port skew, VSS drop and five markers open
   (``r18_clean_rebuild.rst``)
+- R21 and R22: the top's M8 and M9 mesh twice as dense, a port register
+  clock pass in the ECO stage that failed slack and was taken out, the
+  flat run's budget reference, and a fourth inserting ECO trial; the top
+  passes IR and the summed drop, and misses one shift hold by 0.06 ps
+  (``r21_top_mesh.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

@@ -20,30 +20,31 @@ the integration notes.
 
 The design is **not signed off**. The RTL is frozen (see below), with one
 later change to the block-root gate's enable. Run R18 rebuilt both levels
-with one `make signoff` from a clean checkout (commit 35edfda). The filter
-tile signs off (SIGNOFF PASS, 28 checks). The top's sign-off run passes
-setup and hold at every corner in both modes, LVS, and 22 checks in all,
-and ends in SIGNOFF FAIL on its record and on two pending rows under which
-nothing fails any more; recorded with R18's pending rows
-(`runs/signoff.csv`, commit 6c9ea62) it ends in SIGNOFF OPEN with 24
-checks passed. What is still open, each
-traced to its cause in record R18:
+with one `make signoff` from a clean checkout (commit 35edfda). Run R21
+rebuilt the top from its floorplan with a denser M8 and M9 mesh (commit
+a780023), and run R22 ran its ECO and final stages and the top's part of
+`make signoff` again at commit bb10e49. The filter tile signs off
+(SIGNOFF PASS, 28 checks, R21). The top's sign-off run (R22) passes 25
+checks, among them setup at every corner, the IR drop, LVS and the goals,
+and ends in SIGNOFF FAIL on one shift-mode hold path. The targets script
+passes, with the summed drop at 1.25 times full load now 2.149% on VDD and
+2.413% on VSS. What is still open, each traced to its cause in records R18
+and R21:
 
-- Slew: 58 pins over the limit at SS (worst 572.9 ps) and one over the
-  capacitance limit, on drivers too small for their routed nets, which
-  only an ECO on the routed database can mend.
-- Port skew: 67.6 ps at SS against 50 ps. Each leaf was padded to one
-  target at the tree stage, but every register group spreads over 85 to
-  148 ps after routing.
-- The top's VSS drop: 2.139% against its 1.9% share, among the clock
-  buffers of the logic column between banks 4 and 5, so the summed drop
-  at 1.25 times full load is 3.052% against 3%.
-- Five router markers and four DRC markers (M4 spacing to VSS, and at bank
-  4's pin edge).
-- Flat timing: hold misses into tile 2's bus capture (-9.0 ps at SS), and
-  at FF on port paths (-61.5 ps), where flat timing counts the port
-  budgets from a tile register about 100 ps ahead of the top's registers
-  that the sign-off run takes.
+- Hold in shift mode at FF: -0.06 ps (sign-off) and -7.9 ps (flat timing)
+  at `scan_out[18]`, which tile 4's scan output drives.
+- Slew: 27 pins over the limit at SS (worst 552.1 ps) and one over the
+  capacitance limit, on drivers too small for their routed nets. Threshold
+  swaps took 58 to 27, and an ECO stage that inserts cells has not
+  finished in four attempts: the router's first pass over the routed top
+  starts from about 800 markers, whatever the edit.
+- Port skew: 68.4 ps at SS and 82.5 ps at FF against 50 ps, at the
+  always-on and read-port leaves. Their padding chains of LVT cells speed
+  up more from SS to FF than the trunk's wires, and delaying them by
+  threshold swaps broke a clock gate's setup and a reset's removal (R21).
+  Three attempts have missed, and the fix belongs in the tree stage.
+- Five router markers and four DRC markers (M4 spacing to VSS where the
+  spine's M5 straps end, and at bank 4's pin edge).
 
 Every known miss is listed in `signoff/pending` with its figure.
 
@@ -55,14 +56,14 @@ figure. Sign-off figures come from the `signoff` command's own extraction.
 | --- | --- | --- | --- |
 | Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS) | R18 35edfda |
 | Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R18 35edfda |
-| Setup at SS with OCV, top | slack >= 0 | +3.3 ps at the port buffer of xb0_check[6], sign-off; flat run +8.2 ps | R18 35edfda |
-| Hold at SS, TT and FF, top | slack >= 0 | +17.7 ps SS, +22.2 ps TT, +0.5 ps FF, both modes, sign-off; flat run -9.0 ps SS into tile 2's bus capture and -61.5 ps FF on port paths, from the budgets' reference (see above) | R18 35edfda |
+| Setup at SS with OCV, top | slack >= 0 | +3.1 ps, sign-off; flat run +1.5 ps | R22 bb10e49 |
+| Hold at SS, TT and FF, top | slack >= 0 | +21.0 ps SS, +22.4 ps TT, +0.3 ps FF functional, -0.06 ps FF shift at `scan_out[18]` (miss), sign-off; flat run +15.7 ps SS, +0.3 ps FF functional, -7.9 ps FF shift at the same port (miss) | R22 bb10e49 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins for the views' missing derate; sign-off sdc check passes | R18; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.5% routed top (290 cells), 0.1% of the block | R18 35edfda |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.5% routed top (310 cells), 0.1% of the block | R22 bb10e49 |
 | Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R18 35edfda |
 | Channels between tiles | at most 12 um | 6.048 um | R18 35edfda |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.517% VDD, 3.052% VSS (over), summed from the top (1.674%, 2.139%) and the tile (0.339%, 0.302%); the top's VSS drop is over its own 1.9% share; estimate, SRAM abstract model | R18 35edfda |
-| Idle and partial-load power | at most 15% and 40% of full load | 3.2% and 33.4% of 76.81 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R18 35edfda |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.149% VDD, 2.413% VSS, summed from the top (1.380%, 1.628%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R22 bb10e49; tile R21 |
+| Idle and partial-load power | at most 15% and 40% of full load | 3.2% and 33.4% of 76.81 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R22 bb10e49 |
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R18 |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R18 |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R18 |
@@ -84,15 +85,13 @@ notes); the measured power of every part of the block in each workload
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: slew and capacitance on the routed top, where threshold
-swaps in the ECO stage take about half of the misses (commit e0b276b,
-record R18), and an ECO stage that inserts cells has not finished in
-three attempts (the last, run R19, stopped twice on the router's pin
-access); the port skew; the top's VSS
-drop and with it the summed drop; five router markers and four DRC
-markers; flat timing, and which registers the block's port budgets count
-from; a shallower clock tree; the release. `make signoff` exits with an
-error while these are open.
+What is open: the shift-mode hold of `scan_out[18]` at FF; slew and
+capacitance on the routed top, where threshold swaps in the ECO stage take
+about half of the misses, and an ECO stage that inserts cells has not
+finished in four attempts (records R18 and R21); the port skew, which
+three attempts have missed; five router markers and four DRC markers; a
+shallower clock tree; the release. `make signoff` exits with an error
+while these are open.
 
 ### RTL freeze
 
@@ -129,7 +128,10 @@ runs `signoff run --early` on both levels, holds the placed tile to the
 floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
 on a damaged copy), and shifts a pattern through every tile scan chain.
 With `CORES=3 NUM_THREADS=2` it took 797 s in a clean clone with an empty
-HOME (commit d9fef16), beside a 12-thread flow run. Its parts, each run
+HOME (commit d9fef16), beside a 12-thread flow run. CI, which runs
+`.ci/run` (the same command with `CORES=12 NUM_THREADS=8`, after
+installing its packages) on a clean checkout, passed in 370 s at the
+landing of commit 0ac50b6. Its parts, each run
 alone on 3 cores at commit 35edfda, took 1,462 s one after another: the
 mutant runs 894 s (74% of the work, the top's 633 s), tile placement 190
 s, the early checks 120 s, the bench 103 s, the scan shift 93 s and the
