@@ -210,7 +210,16 @@ PORT_HOLD_PORTS  = rd*
 SLEW_MARGIN      = 20
 CAP_MARGIN       = 20
 GRT_SETUP_MARGIN = 40
-GRT_VARS         = GRT_SCRIPT SDC_SHIFT PORT_HOLD_MARGIN PORT_HOLD_PORTS SLEW_MARGIN CAP_MARGIN \
+
+# The global route's repair keeps wider margins than the tree stage's, since
+# detailed routing adds detours that the global routes' estimate misses. In
+# run R24, _53829_/Y was within 20% of its 23.04 fF limit on the estimate and
+# came out at 24.08 fF at FF after routing (1.31 times the 18.4 fF that the
+# margin allowed), and the worst slew reached 319 ps of 320 (1.25 times the
+# 256 ps allowed). 30% and 25% cover those ratios with some room.
+GRT_SLEW_MARGIN  = 25
+GRT_CAP_MARGIN   = 30
+GRT_VARS         = GRT_SCRIPT SDC_SHIFT PORT_HOLD_MARGIN PORT_HOLD_PORTS GRT_SLEW_MARGIN GRT_CAP_MARGIN \
                    GRT_SETUP_MARGIN
 
 # ----------------------------------------------------------------------------

@@ -65,7 +65,7 @@ foreach port [all_inputs] {
 # Routing raised slews over the global routes' estimate: 76 pins at SS were
 # over the 320 ps limit at sign-off in run R14, by up to 61.5 ps, and two
 # outputs over their capacitance limit by up to 4.0 fF.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 
 # Paths across the channels lost up to 55 ps of setup slack from global
 # route to sign-off in run R15. Setup is repaired to a margin that covers
@@ -174,7 +174,7 @@ set_propagated_clock [all_clocks]
 # that they join: in run R22, hold27378 put _53257_/Y (AOI21x1) at 29.7 fF
 # against 23.04 fF and its own input over the slew limit. The design repair
 # runs once more on the repaired netlist.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Routes of the repaired nets
