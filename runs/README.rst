@@ -78,6 +78,12 @@ R24     both      5e7f326   ECO, GDS,      +11.2     0           +12.0 SS,   0  
                             make signoff                         +6.2 FF
                             --record, top
                             OPEN (1 pin)
+R25     tile      6dab7f1   sign-off PASS  +30.8     0           +8.7        0         0      24,836, 3,704 um2
+                            (clean),
+                            --release PASS
+R25     top       6dab7f1   GDS, sign-off  +14.1     0           +10.4 SS,   0         1      63,544, 8,487 um2
+                            (clean), make                        +6.8 FF
+                            signoff
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -121,6 +127,10 @@ The records:
   markers and the port skew; the tile clock pins' chains swapped faster in
   the ECO stage for the bus inputs' hold; one capacitance pin open
   (``r23_clean_signoff.rst``)
+- R25 ``make signoff`` from a clean checkout on a new machine, with wider
+  slew and capacitance margins at the top's global route: the tile passes
+  ``signoff run --release``, the capacitance pin is cleared, and one
+  router marker is left (``r25_clean_rebuild.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

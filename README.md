@@ -8,7 +8,7 @@ their match program names. The block top (`xrf_top`) holds the exchange
 cycle counter, an 8x8 write crossbar and eight 256x128 landing banks, two
 read ports for the compute phase and an AHB-Lite configuration slave.
 
-![The block: tiles, banks, input strips and spine logic, run R24](runs/images/xrf_top_block.png)
+![The block: tiles, banks, input strips and spine logic, run R25](runs/images/xrf_top_block.png)
 
 The specification is in `doc/`: *Dingo-XRF block specification*
 (structure, clocks, timing plan, floorplan, power and test),
@@ -18,24 +18,24 @@ the integration notes.
 
 ## Status
 
-The design is **not signed off**, by one pin. The RTL is frozen (see
-below), with one later change to the block-root gate's enable. Run R23
-rebuilt the top from its clock tree (commit 3240b4e), and run R24 ran its
-ECO and final stages again with a clock pass for the tile pins and the
-whole of `make signoff SIGNOFF_RECORD=--record` (commit 5e7f326). The
-filter tile signs off (SIGNOFF PASS, 27 checks and the record, R24). The
-top's sign-off run (R24) passes 28 checks, among them slack at every
-corner in both modes, clocks, IR drop, routing, DRC and LVS, and ends in
-SIGNOFF OPEN on one item, listed in `signoff/pending`:
+The design is **not signed off**, by one router marker. The RTL is frozen
+(see below), with one later change to the block-root gate's enable. Run
+R25 rebuilt both levels from a clean checkout of commit 6dab7f1 with an
+empty build folder, in one `make signoff SIGNOFF_RECORD=--record`. The
+filter tile signs off (SIGNOFF PASS, 27 checks, and 28 with the record
+in `signoff run --release`). The top's sign-off run passes slack at every
+corner in both modes, electrical (no pin over a slew or capacitance limit,
+which clears R24's capacitance pin), clocks, IR drop, DRC and LVS, and
+fails on one item, now listed in `signoff/pending`:
 
-- Capacitance: `_53829_/Y` (AOI21x1) drives 23.55 fF at SS against its
-  23.04 fF limit (24.08 fF at FF), most of it routed wire. No threshold
-  flavour has a larger limit, so it needs a larger cell or a buffer, and
-  the ECO stage inserts no cells (records R21 and R23).
+- Routing: one M3 spacing marker between `net12504` and a VSS shape,
+  which the route stage left after its five iterations, where the grid's
+  via stacks put their M3 pads. The grid's M5 straps miss the M3 track
+  grid, so those pads close tracks (record R23, section 5); the ECO stage
+  reroutes no net (records R21 and R25).
 
-Flat timing, the reset and scan simulations and the targets script pass on
-R24, and `make signoff` ends with exit status 0, since the open item has
-its pending row.
+The run's electrical check also failed its pending item, since the row
+for R24's capacitance pin had nothing left under it; the row is removed.
 
 Every known miss is listed in `signoff/pending` with its figure.
 
@@ -45,20 +45,20 @@ figure. Sign-off figures come from the `signoff` command's own extraction.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS) | R24 5e7f326 (tile built in R18) |
-| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R24 5e7f326 |
-| Setup at SS with OCV, top | slack >= 0 | +11.2 ps, sign-off; flat run +11.2 ps | R24 5e7f326 |
-| Hold at SS, TT and FF, top | slack >= 0 | +12.0 ps SS, +15.4 ps TT, +6.2 ps FF, both modes, sign-off; flat run +12.5 ps SS, +1.1 ps FF | R24 5e7f326 |
-| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R24; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (252 cells), 0.1% of the block | R24 5e7f326 |
-| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R18 35edfda |
-| Channels between tiles | at most 12 um | 6.048 um | R18 35edfda |
+| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS, and PASS with `--release`) | R25 6dab7f1 |
+| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R25 6dab7f1 |
+| Setup at SS with OCV, top | slack >= 0 | +14.1 ps, sign-off; flat run +14.1 ps | R25 6dab7f1 |
+| Hold at SS, TT and FF, top | slack >= 0 | +10.4 ps SS, +12.6 ps TT, +6.8 ps FF, both modes, sign-off; flat run +10.8 ps SS, +2.1 ps FF | R25 6dab7f1 |
+| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R25; CI, every commit |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (267 cells) | R25 6dab7f1 |
+| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R25 6dab7f1 (floorplan of R18) |
+| Channels between tiles | at most 12 um | 6.048 um | R25 6dab7f1 |
 | Static IR drop at 1.25 x full load | at most 3% per rail | 2.159% VDD, 2.216% VSS, summed from the top (1.388%, 1.470%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R24 5e7f326 |
 | Idle and partial-load power | at most 15% and 40% of full load | 3.1% and 33.1% of 79.78 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R24 5e7f326 |
-| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R24 |
-| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R24 |
-| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R18 |
-| Cells at the top | 17,000 (estimate) | 63,435 routed, 8,474 um2, of them 26,343 buffers (1,160 port buffers) | R24 5e7f326 |
+| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R25 |
+| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R25 |
+| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R25 |
+| Cells at the top | 17,000 (estimate) | 63,544 routed, 8,487 um2, of them 26,452 buffers (1,160 port buffers) | R25 6dab7f1 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
 | Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
@@ -71,18 +71,18 @@ both levels' routed databases; the tile from synthesis to GDS and sign-off;
 the top from synthesis to GDS and a full sign-off run; the input strips
 with a port buffer for each bus input; `make handoff`, which builds the
 hand-off views from the final databases (section 7 of the integration
-notes), built from R24; the measured power of every part of the block in each workload
+notes), built from R25; the measured power of every part of the block in each workload
 (`make power-workloads`); the clock arrival by register group (`make
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: one pin over its capacitance limit on the routed top, which
-needs a cell that the ECO stage cannot insert (record R23); the port skew
-and the tile pins' hold, which pass in R24 but rest on how routing moves
-the gated trunk against the padded leaves, with a re-balance at global
-route proposed (record R23); the causes of R22's router markers, which
-R23 routed around but which are still in the grid (record R23); a
-shallower clock tree; the release.
+What is open: one router marker on the routed top (R25), whose cause, the
+M5 straps off the M3 track grid, is still in the grid (record R23), and
+which the ECO stage cannot reroute, since a detailed route in a new
+session works on the whole die (record R25); the port skew and the tile
+pins' hold, which pass in R25 but rest on how routing moves the gated
+trunk against the padded leaves, with a re-balance at global route
+proposed (record R23); a shallower clock tree; the release.
 
 ### RTL freeze
 
@@ -118,15 +118,14 @@ levels, takes the tile through placement and the top through synthesis,
 runs `signoff run --early` on both levels, holds the placed tile to the
 floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
 on a damaged copy), and shifts a pattern through every tile scan chain.
-With `CORES=3 NUM_THREADS=2` it took 797 s in a clean clone with an empty
-HOME (commit d9fef16), beside a 12-thread flow run. CI, which runs
-`.ci/run` (the same command with `CORES=12 NUM_THREADS=8`, after
-installing its packages) on a clean checkout, passed in 370 s at the
-landing of commit 0ac50b6. Its parts, each run
-alone on 3 cores at commit 35edfda, took 1,462 s one after another: the
-mutant runs 894 s (74% of the work, the top's 633 s), tile placement 190
-s, the early checks 120 s, the bench 103 s, the scan shift 93 s and the
-top's synthesis 48 s.
+With `CORES=12 NUM_THREADS=8` it took 439 s in a clean clone with an empty
+HOME (commit 38b12e8), and CI, which runs `.ci/run` (the same command,
+after installing its packages) on a clean checkout, passed in 485 s at
+the landing of that commit. Its parts, each run alone on 3 cores at
+commit 35edfda, took 1,462 s one after another: the mutant runs 894 s
+(74% of the work, the top's 633 s), tile placement 190 s, the early checks
+120 s, the bench 103 s, the scan shift 93 s and the top's synthesis 48 s,
+so the mutant runs of both levels set the time on 12 cores.
 
 The full build and sign-off run outside CI, since they take hours:
 
