@@ -245,7 +245,7 @@ table, with the run that covers each and its state in run R25.
      - serious
      - Each tile copy's power taken from its own activity.
      - ``make power-workloads`` and ``make targets``; 33.1% measured in
-       R24, pass
+       R25, pass
    * - 20
      - The top's insertion delay is near 800 ps at SS. Every port path pays
        5% of it without common-path credit, and it drives clock power.

@@ -652,7 +652,7 @@ Partial load   two buses kept, without multicast                     partial
 Idle           compute phase with no reads                           idle
 =============  ====================================================  ==========
 
-The power of each workload in run R24, measured at TT with extracted
+The power of each workload in run R25, measured at TT with extracted
 parasitics and each part's own activity, is given in the following table.
 The banks are counted apart, at their Liberty power alone, since their
 model is typical-only (estimate).
@@ -660,9 +660,9 @@ model is typical-only (estimate).
 =============  ==========  =========  ===========  ==========
 Workload       Block (mW)  Of full    Tiles (mW)   Banks (mW)
 =============  ==========  =========  ===========  ==========
-Full load      79.78       100%       37.85        22.55
-Partial load   26.37       33.1%      10.68        22.55
-Idle           2.51        3.1%       0.22         1.03
+Full load      79.83       100%       37.85        22.55
+Partial load   26.39       33.1%      10.68        22.55
+Idle           2.50        3.1%       0.22         1.03
 =============  ==========  =========  ===========  ==========
 
 8.3 Power grid and IR drop

@@ -132,8 +132,17 @@ in section 5.
 5. Power and targets
 ====================
 
-``make power-workloads`` and ``make targets`` were still running when
-this record was first written; their figures are added below once they end.
+``make power-workloads`` and ``make targets``
+(``excerpts/xrf_top_r25_targets.txt``) pass. Standard-cell power of the
+block at TT is 79.83 mW at full load, 2.50 mW idle (3.1%) and 26.39 mW at
+partial load (33.1%), with each tile copy measured from its own activity;
+the banks add 22.55 mW by their Liberty alone (estimate). The summed drop
+at 1.25 times full load is 2.162% on VDD and 2.465% on VSS (estimate, on
+the SRAM's abstract model), and SLVT cells are 0.1% of the block.
+
+``make signoff`` ran every part and ended after 6 hours 20 minutes 38
+seconds of wall clock (``/usr/bin/time -v``), with exit status 2 from
+make, since the top's sign-off run failed.
 
 6. A one-net reroute in a new session
 =====================================
@@ -154,6 +163,8 @@ local.
 
 ``signoff run --release`` on the top, since its sign-off run did not pass.
 A rerouting ECO for the marker, and the fixes of record R23, section 5.
+``make clock-groups`` on R25, so the clock arrival table of the
+specification (section 3.3) keeps R24's figures.
 ``make handoff`` was run on R25's final databases after the sign-off runs
 (32 views, manifest naming R25), and ``make block-image`` gave the
 README's picture.

@@ -50,11 +50,11 @@ figure. Sign-off figures come from the `signoff` command's own extraction.
 | Setup at SS with OCV, top | slack >= 0 | +14.1 ps, sign-off; flat run +14.1 ps | R25 6dab7f1 |
 | Hold at SS, TT and FF, top | slack >= 0 | +10.4 ps SS, +12.6 ps TT, +6.8 ps FF, both modes, sign-off; flat run +10.8 ps SS, +2.1 ps FF | R25 6dab7f1 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R25; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (267 cells) | R25 6dab7f1 |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (267 cells), 0.1% of the block | R25 6dab7f1 |
 | Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R25 6dab7f1 (floorplan of R18) |
 | Channels between tiles | at most 12 um | 6.048 um | R25 6dab7f1 |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.159% VDD, 2.216% VSS, summed from the top (1.388%, 1.470%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R24 5e7f326 |
-| Idle and partial-load power | at most 15% and 40% of full load | 3.1% and 33.1% of 79.78 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R24 5e7f326 |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.162% VDD, 2.465% VSS, summed from the top (1.390%, 1.670%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R25 6dab7f1 |
+| Idle and partial-load power | at most 15% and 40% of full load | 3.1% and 33.1% of 79.83 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R25 6dab7f1 |
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R25 |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R25 |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R25 |
@@ -145,12 +145,12 @@ The full build and sign-off run outside CI, since they take hours:
 Each of these has a `-damaged` target (for the scan and reset checks, a
 damaged copy within the target) that must fail, except `make signoff`,
 which runs the others. From a clean checkout with an empty build folder,
-`make signoff` took 3 hours 33 minutes to build both levels and run its
-parts on this machine's 15 cores (run R18, commit 35edfda, in which the
-top's partial-load power run did not start; the tile's
-detailed routing 38 minutes, the top's global route 44 minutes and
-detailed routing 40 minutes, the top's sign-off run 34 minutes). `make
-handoff` takes about 3 minutes at `-j3`. The stages' keys hold the
+`make signoff` took 6 hours 21 minutes to build both levels and run its
+parts on the 15 cores of the current machine (run R25, commit 6dab7f1;
+the tile's detailed routing 67 minutes, the top's global route 33 minutes
+and detailed routing 95 minutes, the top's sign-off run 74 minutes), and
+3 hours 33 minutes on the earlier one (run R18). `make
+handoff` took 16 minutes at 3 threads in R25. The stages' keys hold the
 checkout's path, so a clone at another path builds every stage again.
 
 ## Layout of the repository
