@@ -251,10 +251,15 @@ ROUTE_END_ITERATION = 4
 # iteration on the 48 marker nets had raised the count to 761 when it was
 # stopped after 35 minutes. The resizer's timing repair on the routed
 # database stopped with RSZ-0074 in run R15 (the stage's script says why).
+# Before the swaps, a spacing marker that the route stage leaves between a
+# signal wire and a supply via stack's pads is cleared by taking that stack
+# out at its rail-to-strap crossing (supply_trim.tcl; run R26), and a
+# rerouting ECO on a new session, which reworks the whole die (run R25), is
+# not needed for it.
 # Setup is repaired to ECO_SETUP_MARGIN where hold keeps ECO_HOLD_KEEP, and
 # then hold to ECO_HOLD_MARGIN where setup keeps ECO_SETUP_KEEP (ps).
 ECO_SCRIPT       = $(LEVEL_DIR)/eco.tcl
-ECO_EXTRA_INPUTS = $(OUT)/route.spef
+ECO_EXTRA_INPUTS = $(OUT)/route.spef $(OUT)/reports/route/drc.rpt $(SCRIPTS)/supply_trim.tcl
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_KEEP    = 20
 ECO_HOLD_MARGIN  = 5
