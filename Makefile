@@ -337,6 +337,27 @@ flat-timing-damaged:
 	@echo "flat timing: fails on the slow enable nets, the sparse tile SPEF, the missing one and an SDC without budget references"
 
 # ----------------------------------------------------------------------------
+# Supply trim of the top's ECO stage on bad marker reports
+# ----------------------------------------------------------------------------
+
+# The ECO stage's supply trim (flow/scripts/supply_trim.tcl) on the top's
+# routed database, with a marker made up where the router's check finds
+# none and with a misspelt report line; each must stop it.
+TRIM_DAMAGED = $(abspath $(BUILD))/supply_trim_damaged
+TRIM_RUN     = TRIM_DB=$(TOP_OUT)/route.odb SCRIPTS=$(abspath flow/scripts) OUT=$(TRIM_DAMAGED) NUM_THREADS=4 \
+               openroad -no_init -no_splash -threads 4 -exit flow/scripts/supply_trim_damaged.tcl
+
+.PHONY: supply-trim-damaged
+
+supply-trim-damaged:
+	mkdir -p $(TRIM_DAMAGED)
+	! TRIM_CASE=moved $(TRIM_RUN) >$(TRIM_DAMAGED)/moved.log 2>&1
+	grep -q 'ERROR FLW-0315.*does not find the route report.s marker' $(TRIM_DAMAGED)/moved.log
+	! TRIM_CASE=garbled $(TRIM_RUN) >$(TRIM_DAMAGED)/garbled.log 2>&1
+	grep -q 'ERROR FLW-0311.*is not a marker line' $(TRIM_DAMAGED)/garbled.log
+	@echo "supply trim: stops on a marker that the rule check does not find and on a misspelt report line"
+
+# ----------------------------------------------------------------------------
 # Full build and sign-off
 # ----------------------------------------------------------------------------
 

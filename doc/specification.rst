@@ -22,7 +22,7 @@ programming*, and the tile boundary in *Dingo-XRF filter tile*.
 
 A figure taken from a run names the run. The floorplan of section 7 is that
 of run R18, which later runs keep, and the clock figures of section 3.3 are
-those of run R24. A
+those of run R26. A
 figure marked *derived* is computed here from the specification's figures
 or from those of the named run. A figure marked *estimate* rests on the
 SRAM's abstract, typical-only model.
@@ -196,7 +196,7 @@ built. Each then gets a buffer of its own at the pin, fed from the tree net
 below the block-root gate that puts the pin about 60 ps ahead of the bank's
 write registers, as given in section 5.4.
 
-The clock arrival of run R24 by register group is given in the following
+The clock arrival of run R26 by register group is given in the following
 table, in ps. Each figure is the arrival of the active edge at a clock pin,
 midway between its early and late arrival with the derates of the
 constraints, and the skew is the latest less the earliest arrival of the
@@ -207,16 +207,16 @@ tree through the banks' typical-only model, so their row is an estimate.
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
 Group                       Clock     Pins   SS min   SS mean  SS max   SS skew  FF min   FF mean  FF max   FF skew
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
-always-on                   exch_clk     47    831.0    856.1    936.0    104.9    518.0    540.3    605.5     87.5
-bank-writes                 exch_clk   1112    831.2    853.9    882.7     51.6    541.7    555.9    572.3     30.6
-landing                     exch_clk   2408    825.5    852.7    926.4    100.9    535.5    551.8    599.1     63.5
-read-ports                  exch_clk   1728    822.9    837.4    864.6     41.7    514.2    551.6    567.2     52.9
-receive                     exch_clk     84    837.5    846.0    858.0     20.5    504.2    509.9    525.2     20.9
-status                      exch_clk    136    845.9    851.6    869.0     23.1    544.9    553.1    559.6     14.7
-other                       exch_clk   2409    830.8    878.7    935.6    104.9    517.7    565.8    605.2     87.5
-other                       fab_clk     109     89.3    136.3    150.0     60.7     53.2     79.6     88.3     35.1
-tile clock pins             exch_clk      8    554.4    565.2    571.6     17.2    342.8    352.4    364.1     21.3
-bank clock pins (estimate)  exch_clk      8    788.4    804.8    840.3     51.8    515.9    524.3    543.3     27.5
+always-on                   exch_clk     47    832.7    857.7    928.8     96.1    519.4    541.7    599.1     79.8
+bank-writes                 exch_clk   1112    833.8    856.9    885.3     51.5    545.4    558.5    574.4     29.0
+landing                     exch_clk   2408    830.3    856.2    933.3    103.0    539.6    554.7    604.2     64.6
+read-ports                  exch_clk   1728    825.5    839.8    862.7     37.2    514.7    553.9    569.5     54.7
+receive                     exch_clk     84    836.2    845.0    856.1     20.0    503.3    509.1    526.4     23.2
+status                      exch_clk    136    848.7    854.8    873.8     25.1    548.6    555.9    563.5     14.9
+other                       exch_clk   2409    832.5    882.6    935.3    102.8    519.1    569.0    607.0     87.9
+other                       fab_clk     109     89.3    136.3    149.9     60.6     53.3     79.6     88.3     35.1
+tile clock pins             exch_clk      8    553.2    569.7    575.3     22.2    343.9    353.5    363.0     19.2
+bank clock pins (estimate)  exch_clk      8    791.1    807.9    845.4     54.4    519.1    527.1    547.8     28.7
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
 
 The tree stage pads every leaf to one target with delay buffers, from
@@ -652,7 +652,7 @@ Partial load   two buses kept, without multicast                     partial
 Idle           compute phase with no reads                           idle
 =============  ====================================================  ==========
 
-The power of each workload in run R25, measured at TT with extracted
+The power of each workload in run R26, measured at TT with extracted
 parasitics and each part's own activity, is given in the following table.
 The banks are counted apart, at their Liberty power alone, since their
 model is typical-only (estimate).
@@ -678,6 +678,13 @@ wider ones. With one 1.6 um strap every 10 um, VSS dropped 2.139% at full
 load in run R18 against the top's 1.9% share. The IR analysis feeds each
 bump at three points along each M9 strap of its rail wholly under its
 landing pad, not at one point.
+
+The top's M5 straps do not stand on the M3 track grid, so the M3 pads of a
+via stack from an M2 rail to a strap close the neighbouring tracks. Where
+detailed routing leaves a spacing marker between a signal wire and such a
+pad, the top's ECO stage takes that stack out at its rail-to-strap
+crossing; the rail and the strap keep their other crossings. Run R26 took
+out one VSS stack, at (208.392, 187.380) um, and its drops equal R25's.
 
 The static drops of the two levels add, and the limit holds at 1.25 times
 full-load power, so the two levels share 3% / 1.25 = 2.4% at full load

@@ -84,6 +84,13 @@ R25     tile      6dab7f1   sign-off PASS  +30.8     0           +8.7        0  
 R25     top       6dab7f1   GDS, sign-off  +14.1     0           +10.4 SS,   0         1      63,544, 8,487 um2
                             (clean), make                        +6.8 FF
                             signoff
+R26     tile      e4ecfab   --release      +30.8     0           +8.7        0         0      24,836, 3,704 um2
+                            PASS (R25
+                            stages)
+R26     top       e4ecfab   ECO, final,    +14.1     0           +10.4 SS,   0         0      63,544, 8,487 um2
+                            --release                            +6.8 FF
+                            PASS, make
+                            signoff
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -131,6 +138,10 @@ The records:
   slew and capacitance margins at the top's global route: the tile passes
   ``signoff run --release``, the capacitance pin is cleared, and one
   router marker is left (``r25_clean_rebuild.rst``)
+- R26 the top's ECO stage takes out the supply via stack behind R25's
+  router marker; ``make signoff SIGNOFF_RECORD=--release`` on R25's
+  stages: SIGNOFF PASS with ``--release`` at both levels, release 1.0
+  (``r26_release.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

@@ -8,7 +8,7 @@ their match program names. The block top (`xrf_top`) holds the exchange
 cycle counter, an 8x8 write crossbar and eight 256x128 landing banks, two
 read ports for the compute phase and an AHB-Lite configuration slave.
 
-![The block: tiles, banks, input strips and spine logic, run R25](runs/images/xrf_top_block.png)
+![The block: tiles, banks, input strips and spine logic, run R25 (R26 draws the same picture)](runs/images/xrf_top_block.png)
 
 The specification is in `doc/`: *Dingo-XRF block specification*
 (structure, clocks, timing plan, floorplan, power and test),
@@ -18,26 +18,30 @@ the integration notes.
 
 ## Status
 
-The design is **not signed off**, by one router marker. The RTL is frozen
-(see below), with one later change to the block-root gate's enable. Run
-R25 rebuilt both levels from a clean checkout of commit 6dab7f1 with an
-empty build folder, in one `make signoff SIGNOFF_RECORD=--record`. The
-filter tile signs off (SIGNOFF PASS, 27 checks, and 28 with the record
-in `signoff run --release`). The top's sign-off run passes slack at every
-corner in both modes, electrical (no pin over a slew or capacitance limit,
-which clears R24's capacitance pin), clocks, IR drop, DRC and LVS, and
-fails on one item, now listed in `signoff/pending`:
+The design is **signed off** at both levels, and release 1.0 is the
+build of run R26 at commit e4ecfab. Both levels' `signoff run --release`
+give SIGNOFF PASS: the filter tile with 28 checks and the top with 30,
+each with the record check against `runs/signoff.csv` (written by run
+R25's `--record` run; every figure equal). They ran in one `make signoff
+SIGNOFF_RECORD=--release` from a clean clone of e4ecfab, whose build
+folder held R25's stages: the tile's stages and the top's up to detailed
+routing had the same inputs and were taken from it, and the top's ECO and
+final stages ran again. R25 had built everything from an empty build
+folder at commit 6dab7f1. In the same run, flat timing, the four-state
+reset simulation, the reset structure check, the scan shift simulations
+of both levels, the measured power of each workload and the targets
+script pass (record R26).
 
-- Routing: one M3 spacing marker between `net12504` and a VSS shape,
-  which the route stage left after its five iterations, where the grid's
-  via stacks put their M3 pads. The grid's M5 straps miss the M3 track
-  grid, so those pads close tracks (record R23, section 5); the ECO stage
-  reroutes no net (records R21 and R25).
+R25's one router marker, an M3 spacing marker between `net12504` and a
+VSS via stack's pad, is cleared in the top's ECO stage, which now takes
+out a supply via stack at its rail-to-strap crossing where the route
+stage leaves a spacing marker against its pads, and checks the window
+with the router's rule checker before and after (`flow/scripts/supply_trim.tcl`;
+`make supply-trim-damaged` shows it stopping on bad marker reports). The
+cause, M5 straps off the M3 track grid, is still in the grid (records R23
+and R26).
 
-The run's electrical check also failed its pending item, since the row
-for R24's capacitance pin had nothing left under it; the row is removed.
-
-Every known miss is listed in `signoff/pending` with its figure.
+`signoff/pending` lists no item: nothing fails at either level.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
@@ -45,20 +49,20 @@ figure. Sign-off figures come from the `signoff` command's own extraction.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, sign-off on the routed tile (SIGNOFF PASS, and PASS with `--release`) | R25 6dab7f1 |
-| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R25 6dab7f1 |
-| Setup at SS with OCV, top | slack >= 0 | +14.1 ps, sign-off; flat run +14.1 ps | R25 6dab7f1 |
-| Hold at SS, TT and FF, top | slack >= 0 | +10.4 ps SS, +12.6 ps TT, +6.8 ps FF, both modes, sign-off; flat run +10.8 ps SS, +2.1 ps FF | R25 6dab7f1 |
-| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R25; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (267 cells), 0.1% of the block | R25 6dab7f1 |
-| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R25 6dab7f1 (floorplan of R18) |
-| Channels between tiles | at most 12 um | 6.048 um | R25 6dab7f1 |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.162% VDD, 2.465% VSS, summed from the top (1.390%, 1.670%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R25 6dab7f1 |
-| Idle and partial-load power | at most 15% and 40% of full load | 3.1% and 33.1% of 79.83 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R25 6dab7f1 |
-| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R25 |
-| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R25 |
-| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R25 |
-| Cells at the top | 17,000 (estimate) | 63,544 routed, 8,487 um2, of them 26,452 buffers (1,160 port buffers) | R25 6dab7f1 |
+| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, `signoff run --release` on the routed tile (SIGNOFF PASS) | R26 e4ecfab |
+| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R26 e4ecfab |
+| Setup at SS with OCV, top | slack >= 0 | +14.1 ps, `signoff run --release` (SIGNOFF PASS); flat run +14.1 ps | R26 e4ecfab |
+| Hold at SS, TT and FF, top | slack >= 0 | +10.4 ps SS, +12.6 ps TT, +6.8 ps FF, both modes, sign-off; flat run +10.8 ps SS, +2.1 ps FF | R26 e4ecfab |
+| Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R26; CI, every commit |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (267 cells), 0.1% of the block | R26 e4ecfab |
+| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R26 e4ecfab (floorplan of R18) |
+| Channels between tiles | at most 12 um | 6.048 um | R26 e4ecfab |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.162% VDD, 2.465% VSS, summed from the top (1.390%, 1.670%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R26 e4ecfab |
+| Idle and partial-load power | at most 15% and 40% of full load | 3.1% and 33.1% of 79.83 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R26 e4ecfab |
+| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R26 |
+| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R26 |
+| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R26 |
+| Cells at the top | 17,000 (estimate) | 63,544 routed, 8,487 um2, of them 26,452 buffers (1,160 port buffers) | R26 e4ecfab |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
 | Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
@@ -67,22 +71,36 @@ both levels at full size with `ENTRIES` = 31, frozen; the reference model,
 the generated cases and the twelve-run bench, which passes with the mutant
 and coverage checks in CI; constraints of both modes at both levels; scan
 chains stitched by location and their shift simulation, which passes on
-both levels' routed databases; the tile from synthesis to GDS and sign-off;
-the top from synthesis to GDS and a full sign-off run; the input strips
-with a port buffer for each bus input; `make handoff`, which builds the
-hand-off views from the final databases (section 7 of the integration
-notes), built from R25; the measured power of every part of the block in each workload
-(`make power-workloads`); the clock arrival by register group (`make
+both levels' routed databases; both levels from synthesis to GDS and
+`signoff run --release`; the input strips with a port buffer for each bus
+input; `make handoff`, which builds the hand-off views from the final
+databases (section 7 of the integration notes), built from R26; the
+measured power of every part of the block in each workload (`make
+power-workloads`); the clock arrival by register group (`make
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: one router marker on the routed top (R25), whose cause, the
-M5 straps off the M3 track grid, is still in the grid (record R23), and
-which the ECO stage cannot reroute, since a detailed route in a new
-session works on the whole die (record R25); the port skew and the tile
-pins' hold, which pass in R25 but rest on how routing moves the gated
-trunk against the padded leaves, with a re-balance at global route
-proposed (record R23); a shallower clock tree; the release.
+What is open, none of it a sign-off miss, each a weakness of the flow
+that a later run may meet:
+
+- The top's M5 straps miss the M3 track grid, so each via stack's M3 pads
+  close tracks (record R23, section 5). The ECO stage clears a marker
+  against such a pad by taking out that stack (one in R26), which costs
+  the grid one rail connection each; putting the straps on the track grid
+  needs a new floorplan and a full rebuild of the top.
+- The ECO stage cannot insert cells or reroute a net on the routed
+  database, since a detailed route in a new session works on the whole
+  die (four inserting trials, records R21 and R25); it closes timing by
+  threshold swaps alone. Its own closing timing summary
+  (`reports/eco/after/summary.txt`) shows a stale setup WNS after the
+  swaps while its path lists are current (records R16 and R23); the final
+  stage's new session is not affected.
+- The port skew and the tile pins' hold pass in R26 but rest on how
+  routing moves the gated trunk against the padded leaves; a re-balance
+  at global route is proposed (record R23).
+- The insertion delay of about 860 ps at SS is set by the latest branch,
+  to which every other leaf is padded; a shallower tree is a later job
+  (specification, section 3.3).
 
 ### RTL freeze
 
@@ -97,6 +115,26 @@ next edge, except that the read ports' term leaves out a response taken in
 the same cycle, so the gate passes the same edges as before and one more
 after the last response of a burst. The bench, coverage and mutant checks
 pass unchanged.
+
+## Release 1.0
+
+Release 1.0 is commit e4ecfab's design, built in run R26 (record
+`runs/r26_release.rst`):
+
+- `signoff run --release` gives SIGNOFF PASS on `xrf_tile` (28 checks)
+  and `xrf_top` (30 checks), with the record check against
+  `runs/signoff.csv` (excerpts `runs/excerpts/xrf_tile_r26_release.txt`
+  and `xrf_top_r26_release.txt`);
+- flat timing, the reset simulation and structure check, the scan shift
+  simulations and the targets script pass on the same databases;
+- `make handoff` builds the 32 hand-off views from them into
+  `build/handoff`, whose manifest names R26 (integration notes, section 7).
+
+To rebuild it: `make signoff SIGNOFF_RECORD=--release` and then `make
+handoff` from a checkout of the release commit. From an empty build folder
+this takes about 6.5 hours on 15 cores (run R25); the stages repeat exactly
+at the pinned thread counts. Figures that rest on the banks' abstract,
+typical-only model are marked as estimates throughout.
 
 ## Tools
 
@@ -142,6 +180,12 @@ The full build and sign-off run outside CI, since they take hours:
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of both levels in `build/handoff`, with a manifest (integration notes, section 7) |
 | `make block-image` | the picture of the block above, from the top's final DEF |
 
+The top's ECO stage takes out a supply via stack where the route stage
+leaves a spacing marker against its pads (record R26); `make
+supply-trim-damaged` runs that step on the top's routed database with a
+made-up marker and a misspelt report line, and passes only if both stop
+it.
+
 Each of these has a `-damaged` target (for the scan and reset checks, a
 damaged copy within the target) that must fail, except `make signoff`,
 which runs the others. From a clean checkout with an empty build folder,
@@ -149,8 +193,11 @@ which runs the others. From a clean checkout with an empty build folder,
 parts on the 15 cores of the current machine (run R25, commit 6dab7f1;
 the tile's detailed routing 67 minutes, the top's global route 33 minutes
 and detailed routing 95 minutes, the top's sign-off run 74 minutes), and
-3 hours 33 minutes on the earlier one (run R18). `make
-handoff` took 16 minutes at 3 threads in R25. The stages' keys hold the
+3 hours 33 minutes on the earlier one (run R18). With the stages up to the
+top's detailed routing taken from the build cache, it took 3 hours 7
+minutes (run R26, commit e4ecfab; the top's sign-off run with `--release`
+78 minutes). `make
+handoff` took 16 minutes at 3 threads in R25 and in R26. The stages' keys hold the
 checkout's path, so a clone at another path builds every stage again.
 
 ## Layout of the repository
