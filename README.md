@@ -157,7 +157,8 @@ runs `signoff run --early` on both levels, holds the placed tile to the
 floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
 on a damaged copy), and shifts a pattern through every tile scan chain.
 With `CORES=12 NUM_THREADS=8` it took 439 s in a clean clone with an empty
-HOME (commit 38b12e8), and CI, which runs `.ci/run` (the same command,
+HOME (commit 38b12e8), and 662 s at commit 44a5ea8 on the same machine
+with nothing else running, and CI, which runs `.ci/run` (the same command,
 after installing its packages) on a clean checkout, passed in 485 s at
 the landing of that commit. Its parts, each run alone on 3 cores at
 commit 35edfda, took 1,462 s one after another: the mutant runs 894 s
