@@ -170,8 +170,8 @@ out as many stacks, and the drop would then need a fresh look; the stage
 prints each stack it takes out. The cause, M5 straps whose centres miss
 the M3 track grid, is still in the top's grid. Putting the straps on the
 track grid (record R23, section 5) needs a new floorplan and a full
-rebuild of the top, which did not fit this session beside the release
-runs, and stays open as a later job.
+rebuild of the top (about 6 hours on this machine), which R26 did not
+attempt, and stays open as a later job.
 
 6. Not run
 ==========
