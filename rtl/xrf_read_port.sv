@@ -9,6 +9,7 @@ module xrf_read_port #(
   input  logic              root_clk,
   input  logic              rst_n,
   input  logic              rst_n_early,
+  input  logic              rst_n_sync,
   input  logic              scan_en,
   input  logic              req_valid,
   input  logic [1:0]        req_bank,
@@ -72,9 +73,11 @@ module xrf_read_port #(
   // ----------------------------------------------------------------------------
 
   // The outputs fall with the early reset, before the synchronous reset has
-  // reached the registers behind them.
-  assign req_ready = ready_q && rst_n && rst_n_early;
-  assign rsp_valid = response_valid && rst_n_early;
+  // reached the registers behind them. The settling flops' output keeps them
+  // low from the early reset's release until the internal reset has asserted,
+  // which a pulse shorter than two edges would otherwise leave open.
+  assign req_ready = ready_q && rst_n && rst_n_early && rst_n_sync;
+  assign rsp_valid = response_valid && rst_n_early && rst_n_sync;
   assign accept    = req_valid && req_ready;
   assign taken     = rsp_valid && rsp_ready;
 

@@ -643,6 +643,7 @@ module xrf_top (
       .root_clk     (root_clk),
       .rst_n        (exch_rst_n_int),
       .rst_n_early  (exch_rst_n_early),
+      .rst_n_sync   (exch_rst_n_sync),
       .scan_en      (scan_en),
       .req_valid    (port_req_valid[r]),
       .req_bank     (port_req_bank[r]),
