@@ -34,6 +34,11 @@ only, and every OKAY transfer has wait states. The interconnect must return
 the slave's ``ahb_hreadyout`` to it on ``ahb_hready``. ``ahb_hburst``,
 ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
 
+``fab_rst_n`` is the bus's ``HRESETn``, and it must also reset the AHB-Lite
+master and the interconnect. On a bus with other slaves the master must not
+address the slave before the fourth ``fab_clk`` edge after ``fab_rst_n``
+rises (*Dingo-XRF interface and programming*, section 5.2).
+
 3. Outline and pins
 ===================
 

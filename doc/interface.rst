@@ -148,7 +148,8 @@ A phase ends in either of two ways:
 
 - Normal end. No entry of any tile is live, no tile pipeline holds a word and
   the landing path is empty. The bit falls within 16 cycles after the last
-  bank write of the phase, and never before that write. A program in which no
+  bank write of the phase or 24 cycles after the bus cycle of its last hit,
+  whichever is later, and never before that write. A program in which no
   entry is live ends its phase within 24 cycles of the sync.
 - Saturation. The word of count ``COUNT_MAX`` is the last word that any
   entry can keep. Every entry that is still live after it is retired, and
@@ -197,9 +198,12 @@ implementation.
 - A hit on a cycle whose ``xb<i>_valid`` is low. The entry advances, nothing
   is landed, and the tile sets its ``MISSED`` flag.
 - A word with no hit is dropped whatever its valid.
-- The tile queue is full when a kept word arrives. The word is dropped and the
-  tile sets its ``OVERFLOW`` flag. The queue holds 4 words and fills only when
-  the landing path has held the tile back (collisions).
+- The tile queue is full when a kept word arrives. The word is dropped, even
+  at an edge at which the queue's head leaves it, and the tile sets its
+  ``OVERFLOW`` flag. The queue holds 4 words and fills only when the landing
+  path has held the tile back (collisions). Behind the queue the landing stage
+  holds two words of the tile, and takes a word only when it held fewer than
+  two in the cycle before.
 
 3.4 Error correction
 --------------------
@@ -277,9 +281,10 @@ is outstanding from its acceptance until its response is taken.
 
 Responses come in request order. ``rd<r>_rsp_valid`` and ``rd<r>_rsp_data``
 hold until the response is taken by ``rd<r>_rsp_ready``. A request accepted in
-cycle *R* reads its bank at edge *R* + 3, and its response is valid from
-cycle *R* + ``READ_LATENCY`` when the port is otherwise idle. A port with
-responses taken every cycle accepts one read per cycle.
+cycle *R* reads its bank at edge *R* + 3 at the earliest. Its response is
+valid from cycle *R* + ``READ_LATENCY`` when its bank access is at edge
+*R* + 3 and every earlier response of the port has been taken by edge
+*R* + 4. A port with responses taken every cycle accepts one read per cycle.
 
 A bank write takes priority over a read of the same bank. A read that meets a
 write waits, and the reads behind it on the same port wait in order. A read
@@ -305,16 +310,19 @@ Every OKAY transfer has wait states. Its access is carried to ``exch_clk`` by
 a four-phase handshake, and ``ahb_hreadyout`` stays low until the result is
 back. A read returns its data with ``ahb_hreadyout`` high. An access to a top
 register takes about 6 wait states and an access to a tile register about 9.
-The first access after a fabric reset waits about 40 ``fab_clk`` cycles
-(section 5.2).
+After a fabric reset the slave passes no access to the exchange side before
+the 32nd ``fab_clk`` edge after it leaves reset, so a transfer taken earlier
+waits until then (section 5.2).
 
 A transfer ends with the two-cycle ERROR response and has no effect in each
 of the following cases:
 
 - ``ahb_hsize`` is not ``010``, or ``ahb_haddr[1:0]`` is not zero;
 - a write to a match entry while a phase is active (section 3.1);
-- any transfer while the exchange logic is in reset, or that the exchange
-  reset interrupts (section 5).
+- any transfer while the exchange logic is in reset.
+
+A transfer that the exchange reset interrupts also ends with ERROR, and a
+write may or may not have taken effect (section 5.1).
 
 A program write in the first cycle after a phase ends is accepted. The
 decision is taken on the exchange side in the cycle of the access from the
@@ -355,8 +363,11 @@ Bit    Name              Set by
 1      MISSED            a hit with valid low, or an entry retired at saturation
 2      OVERFLOW          a kept word dropped at a full queue
 3      UNCORRECTABLE     a word with an uncorrectable half
-8      LIVE              some entry is live (read-only)
-9      BUSY              the tile pipeline holds a word (read-only)
+8      LIVE              some entry is live, from the bus cycle of count 0 to
+                         that of the tile's last hit or saturation (read-only)
+9      BUSY              the tile still holds a hit, a kept word until the
+                         landing stage takes it from the queue and a missed
+                         one until its flag is set (read-only)
 =====  ================  =====================================================
 
 The top registers start at 0x1000.
@@ -371,9 +382,10 @@ Address            Name         Acc   Contents
                                       clears
 =================  ===========  ====  ===========================================
 
-``PHASE[31:16]`` reads the count of the running phase as the top's counter
-holds it, a few cycles ahead of the bus. It holds its last value after the
-phase ends (65535 after saturation) and reads 0 after an exchange reset.
+``PHASE[31:16]`` is the count of the word on the bus 3 cycles later, and a
+sync in cycle *s* restarts it at 0 in cycle *s* + 5. It holds its last value
+after the phase ends (65535 after saturation) and reads 0 after an exchange
+reset.
 
 An event and a clear of the same register in one cycle leave the event's
 effect. A collision in the cycle of a write-one-to-clear of its bit leaves the
@@ -418,10 +430,15 @@ exchange side out of reset, which takes up to 4 more ``fab_clk`` cycles.
 
 The fabric reset passes through a two-flop synchronizer and two more clocked
 flops. The fabric logic enters reset at the third ``fab_clk`` edge after the
-fall of ``fab_rst_n`` and leaves it at the fourth edge after its rise. While
-it is in reset, and from the fall of ``fab_rst_n`` on, ``ahb_hreadyout`` is low, so a transfer that the master starts
-waits in its address phase. The fabric must return ``ahb_hreadyout`` to the
-slave on ``ahb_hready``. No transfer is taken while the slave is in reset.
+fall of ``fab_rst_n`` and leaves it at the fourth edge after its rise.
+``fab_rst_n`` is the bus's ``HRESETn``, and it must also reset the AHB-Lite
+master and the interconnect. While the slave is in reset, and from the fall
+of ``fab_rst_n`` on, ``ahb_hreadyout`` is low. The fabric must return
+``ahb_hreadyout`` to the slave on ``ahb_hready``. Where ``ahb_hready`` is this
+slave's ``ahb_hreadyout``, a transfer started while the slave is in reset
+waits in its address phase. On a bus with other slaves the master must not
+address the slave before the fourth ``fab_clk`` edge after ``fab_rst_n``
+rises. No transfer is taken while the slave is in reset.
 
 A fabric reset ends the transfer in progress. A write withdrawn in this way
 may or may not have taken effect. The exchange side finishes the access it has
