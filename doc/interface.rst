@@ -412,7 +412,8 @@ the logic is in reset:
 
 - ``rd<r>_req_ready`` and ``rd<r>_rsp_valid`` are low and requests are not
   taken. Both fall as soon as ``exch_rst_n`` falls, ahead of the rest of the
-  logic. Reads outstanding at the reset are lost.
+  logic, and stay low until the logic leaves reset, however short the pulse
+  on ``exch_rst_n``. Reads outstanding at the reset are lost.
 - ``xs_sync`` and the buses are ignored. A phase in progress ends, and words
   in flight may or may not be written.
 - Every exchange-side register listed in section 4.2 clears, and so do the

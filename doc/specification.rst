@@ -250,14 +250,26 @@ asynchronously and releases after two edges of its clock. Two plain clocked
 flops follow each synchronizer and drive every synchronous reset and every
 forced gate enable of that domain. This keeps the asynchronous assertion
 away from the synchronous logic, so every flop resets on the same edge and
-no gate can pass a short pulse to a bank. The one exception is the early
-reset that drops the read ports' ``rd<r>_req_ready`` and ``rd<r>_rsp_valid``
-and the slave's ``ahb_hreadyout`` at the fall of the pin. Through the
-handshake of each read port it reaches the D inputs of that port's
-registers, so one of them can go metastable at the assertion. Every such
-register is cleared by the internal reset two edges later. The internal reset is asserted at
-the second edge after the pin falls, and synchronously reset registers clear
-at the edge after that. The bank contents are kept through both resets.
+no gate can pass a short pulse to a bank. The internal reset is asserted at
+the second edge after the pin falls (the exchange hold register one edge
+later), and synchronously reset registers clear at the edge after that. The
+bank contents are kept through both resets.
+
+The early reset, the synchronizer's second stage, is the one signal that
+bypasses the settling flops. It drops the read ports' ``rd<r>_req_ready`` and
+``rd<r>_rsp_valid`` and the slave's ``ahb_hreadyout`` at the fall of the pin,
+and rises again at the second edge after the pin rises. For a pulse that
+covers fewer than two edges, that is before the internal reset has asserted.
+Each of these outputs is therefore also gated with the second settling flop,
+which falls at the second edge after the pin falls, while the early reset is
+still low, and rises two edges after the early reset, no earlier than the edge
+at which the internal reset clears the registers behind the ports.
+``rd<r>_req_ready`` is gated with the exchange hold register as well. The
+outputs stay low from the fall of the pin until the logic leaves reset, for a
+pulse of any width. Through the handshakes the early reset reaches the D
+inputs of the ports' registers, so one of them can go metastable at the
+assertion. No handshake completes while the outputs are low, and every such
+register is cleared by the internal reset before they rise again.
 
 The two resets are compared in the following table.
 
