@@ -274,6 +274,8 @@ module xrf_top_tb;
   logic [127:0] hold_data   [2];
   bit           in_exch_reset;
   int           ready_low_checks;
+  int           requests_taken  [2];
+  int           responses_taken [2];
 
   // ==========================================================================
   // AHB-Lite master
@@ -730,6 +732,13 @@ module xrf_top_tb;
       for (int port = 0; port < 2; port++) begin
         int outstanding;
         outstanding = read_flight[port].size();
+
+        // Handshakes at the pins, also in reset
+        if (rd_req_valid[port] && rd_req_ready[port] === 1'b1)
+          requests_taken[port]++;
+        if (rd_rsp_valid[port] === 1'b1 && rd_rsp_ready[port])
+          responses_taken[port]++;
+
         if (in_exch_reset) begin
           if (ready_low_checks > 0 && (rd_req_ready[port] !== 1'b0 || rd_rsp_valid[port] !== 1'b0))
             fail($sformatf("port %0d: req_ready %b rsp_valid %b during exchange reset", port,
@@ -1765,6 +1774,117 @@ module xrf_top_tb;
       ahb_expect(entry_addr(1, 3, 0), 32'hFFFF_FFFF, 32'h0BAD_F00D, "entry after an exchange reset");
     endtask
 
+    // A short exchange reset pulse while one port holds a response and the
+    // other takes a request in every cycle. With hold 0 exch_rst_n is low for
+    // a fifth of a cycle and no edge, with hold 1 for one cycle across one
+    // edge. The read ports must stay closed from the fall to the 12th edge
+    // after the rise, however short the pulse. Reads outstanding at the fall
+    // are lost, so handshakes are counted from the fall on.
+    static task automatic reset_pulse_reads(input int hold_port, input int hold);
+      string shape;
+      int    stream_port;
+      int    fall_cycle;
+      int    first_ready;
+      int    first_tag         [2];
+      int    requests_at_fall  [2];
+      int    responses_at_fall [2];
+      int    requests_at_exit  [2];
+      int    responses_at_exit [2];
+      int    high_samples      [2];
+      int    first_high        [2];
+
+      stream_port = 1 - hold_port;
+
+      // Response held on one port
+      read_mode[hold_port] = 2;
+      void'(queue_read(4 * hold_port + 1, 200, cycle + 1, 1));
+      exch_wait(READ_LATENCY + 4);
+
+      // Requests in every cycle on the other
+      for (int k = 0; k < 40; k++)
+        void'(queue_read(4 * stream_port + k % 4, 128 + 3 * k, cycle + 1, 1));
+      fall_cycle = cycle + 8;
+      first_ready = fall_cycle + hold + EXCH_RELEASE;
+      if (hold == 0)
+        shape = $sformatf("pulse inside cycle %0d", fall_cycle);
+      else
+        shape = $sformatf("pulse across edge %0d", fall_cycle + 1);
+      note($sformatf("%s, response held on port %0d", shape, hold_port));
+      exch_wait_until(fall_cycle);
+      if (rd_rsp_valid[hold_port] !== 1'b1 || rd_req_valid[stream_port] !== 1'b1)
+        fail($sformatf("%s: no response held on port %0d or no request on port %0d", shape, hold_port,
+                       stream_port));
+      first_tag[stream_port] = read_wait[stream_port][0].tag;
+      for (int port = 0; port < 2; port++) begin
+        requests_at_fall[port] = requests_taken[port];
+        responses_at_fall[port] = responses_taken[port];
+        high_samples[port] = 0;
+        first_high[port] = -1;
+      end
+
+      fork
+        exch_reset(fall_cycle, hold);
+        begin
+          // Samples after the fall and mid-cycle until the end of reset
+          wait (exch_rst_n === 1'b0);
+          #(exch_period * 0.05);
+          while (cycle < first_ready) begin
+            for (int port = 0; port < 2; port++) begin
+              if (rd_req_ready[port] !== 1'b0 || rd_rsp_valid[port] !== 1'b0) begin
+                high_samples[port]++;
+                if (first_high[port] < 0)
+                  first_high[port] = cycle;
+              end
+            end
+            @(negedge exch_clk);
+          end
+        end
+        begin
+          // Holding port reads again
+          exch_wait_until(fall_cycle + 3);
+          read_mode[hold_port] = 0;
+          first_tag[hold_port] = queue_read(4 * hold_port + 2, 150, 0, 1);
+        end
+      join
+
+      // Handshakes in reset and after it
+      for (int port = 0; port < 2; port++) begin
+        requests_at_exit[port] = requests_taken[port];
+        responses_at_exit[port] = responses_taken[port];
+      end
+      wait_reads_done(200);
+      for (int port = 0; port < 2; port++) begin
+        int requests_in_reset;
+        int responses_in_reset;
+        int requests_after;
+        int responses_after;
+        requests_in_reset = requests_at_exit[port] - requests_at_fall[port];
+        responses_in_reset = responses_at_exit[port] - responses_at_fall[port];
+        requests_after = requests_taken[port] - requests_at_exit[port];
+        responses_after = responses_taken[port] - responses_at_exit[port];
+        note($sformatf("%s: port %0d requests and responses taken in reset %0d and %0d, after it %0d and %0d",
+                       shape, port, requests_in_reset, responses_in_reset, requests_after,
+                       responses_after));
+
+        if (high_samples[port] > 0)
+          fail($sformatf("%s: port %0d req_ready or rsp_valid high at %0d samples in reset, first in cycle %0d",
+                         shape, port, high_samples[port], first_high[port]));
+        if (requests_in_reset != 0 || responses_in_reset != 0)
+          fail($sformatf("%s: port %0d requests and responses taken in reset %0d and %0d", shape,
+                         port, requests_in_reset, responses_in_reset));
+        if (requests_after != responses_after)
+          fail($sformatf("%s: port %0d accepted %0d reads after the reset and answered %0d", shape,
+                         port, requests_after, responses_after));
+
+        // First read out of reset
+        if (!read_accept.exists(first_tag[port]) || read_accept[first_tag[port]] != first_ready)
+          fail($sformatf("%s: port %0d read not accepted in the first cycle %0d out of reset", shape,
+                         port, first_ready));
+        else if (!read_answer.exists(first_tag[port]))
+          fail($sformatf("%s: port %0d first read out of reset never answered", shape, port));
+      end
+    endtask
+
     static task automatic test_exch_reset();
       int first_tag [$];
       run_case("exch_reset_fill");
@@ -1812,6 +1932,11 @@ module xrf_top_tb;
 
       run_case("exch_reset_again");
       run_case("exch_reset_idle");
+
+      // Short pulses with a response held and requests waiting
+      for (int hold_port = 0; hold_port < 2; hold_port++)
+        for (int hold = 0; hold < 2; hold++)
+          reset_pulse_reads(hold_port, hold);
 
       // Resets that interrupt AHB transfers
       for (int k = 0; k < 12; k++)
@@ -2272,6 +2397,8 @@ module xrf_top_tb;
       port_check[port] = 1'b0;
       accepted[port] = 0;
       answered[port] = 0;
+      requests_taken[port] = 0;
+      responses_taken[port] = 0;
       first_valid[port] = -1;
       hold_valid[port] = 1'b0;
       hold_data[port] = '0;
