@@ -60,7 +60,12 @@ proc pin_shapes {master} {
 }
 
 # Cells driving the given pins and their threshold one step faster (setup)
-# or slower (hold), where the other check keeps its margin. Registers are
+# or slower (hold), where the other check keeps its margin. A clock gate
+# whose enable misses setup is itself made faster, since its setup time is
+# the part of such a path that is left where the enable logic is SLVT
+# already: in run R27 an LVT gate took 29 ps off the enable check of
+# u_receive.u_response_gate on placement parasitics. Its gated clock comes
+# a few ps earlier, and the hold passes below see that. Registers are
 # only made slower, since their clock-to-output time sets the hold of the
 # scan chains too. A slower register serves a scan hop with no cell between
 # its two flops: in run R23 g_link[7].u_link.phase_count[11] to the clk_en
@@ -73,13 +78,17 @@ proc swap_candidates {pins check} {
   set steps [expr {$check eq "setup" ? $::faster_flavour : $::slower_flavour}]
   set found [dict create]
   foreach pin $pins {
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+    if {[get_property $pin is_port]} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set master [$inst getMaster]
     set name [$master getName]
-    if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(ICG|DHL|DLL|TIE)} $name]} {
+    set gate_enable [expr {$check eq "setup" && [regexp {^ICG} $name] && [get_property $pin lib_pin_name] eq "ENA"}]
+    if {[get_property $pin direction] ne "output" && !$gate_enable} {
+      continue
+    }
+    if {[$master isBlock] || [$inst isDoNotTouch] || ([regexp {^(ICG|DHL|DLL|TIE)} $name] && !$gate_enable)} {
       continue
     }
     if {$check eq "setup" && [regexp {^(SDF|DFF)} $name]} {
@@ -93,7 +102,7 @@ proc swap_candidates {pins check} {
     if {$other eq "NULL" || [pin_shapes $master] ne [pin_shapes $other]} {
       continue
     }
-    if {$check eq "setup" && [get_property $pin slack_min] < $::env(ECO_HOLD_KEEP)} {
+    if {$check eq "setup" && !$gate_enable && [get_property $pin slack_min] < $::env(ECO_HOLD_KEEP)} {
       continue
     }
     if {$check eq "hold" && [get_property $pin slack_max] < $::env(ECO_SETUP_KEEP)} {
