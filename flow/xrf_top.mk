@@ -237,12 +237,14 @@ MAX_ROUTING_LAYER = M7
 # of their tracks for pin access and sends the rest up to M5 to M7.
 ROUTE_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.2
 
-# The router stops after five iterations (it counts from 0), and the ECO
+# The router stops after nine iterations (it counts from 0), and the ECO
 # stage takes what is left. In run R13 the first two iterations took 38 and
 # 63 minutes on twelve threads and left 1,522 markers; the router's later
-# iterations work on the regions with markers only, so that two more than
-# in run R12 still end within a session's time.
-ROUTE_END_ITERATION = 4
+# iterations work on the regions with markers only. Run R27's route left
+# five markers after five iterations, where the fourth and fifth took
+# 3 minutes and 10 seconds; the tile's route cleared its last 12 markers in
+# its sixth and seventh. The router ends earlier when no marker is left.
+ROUTE_END_ITERATION = 8
 
 # The top's ECO stage swaps cells between threshold flavours on the route
 # stage's extraction, and reroutes nothing. In run R14, 111 of the 115
