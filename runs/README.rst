@@ -91,6 +91,16 @@ R26     top       e4ecfab   ECO, final,    +14.1     0           +10.4 SS,   0  
                             --release                            +6.8 FF
                             PASS, make
                             signoff
+R27     tile      ceaaea2   sign-off PASS  +30.8     0           +8.7        0         0      24,836, 3,704 um2
+                            (clean)
+R27     top       ceaaea2   GDS, sign-off  +15.7     0           +8.2 SS,    0         5      64,037, 8,529 um2
+                            copy FAIL                            +0.6 FF
+                            (routing,
+                            clocks)
+R27     top       12be90c   route again,   +15.7     0           +8.3 SS,    0         0      64,037, 8,529 um2
+                            sign-off FAIL                        +0.6 FF
+                            (port skew
+                            FF)
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -142,6 +152,9 @@ The records:
   router marker; ``make signoff SIGNOFF_RECORD=--release`` on R25's
   stages: SIGNOFF PASS with ``--release`` at both levels, release 1.0
   (``r26_release.rst``)
+- R27 both levels rebuilt from a clean clone with the read ports' reset
+  fix; the tile signs off, the top's second route pass leaves no marker,
+  and the top fails on the port skew at FF (``r27_reset_pulse.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the
