@@ -225,7 +225,10 @@ since the tree builder's repeaters on the trunk net route with detours that
 the estimate does not see, so the spread of a run's groups and its mean
 follow its routing: R18's groups spread over 85 to 148 ps at SS and missed
 the port skew, while R24's port registers lie within 50 ps of the mean at
-every corner. The same movement put three tiles' clock pins up to 30 ps
+every corner. In run R27 the read ports' capture registers, on always-on
+leaves padded with about 20 delay buffers each, came 28.1 ps ahead of the
+mean at SS, 44.6 ps at TT and 59.0 ps at FF, and missed the port skew at
+FF: the padding balances the leaves at SS alone (run record R27). The same movement put three tiles' clock pins up to 30 ps
 late against the bus inputs' reference in run R23, and the ECO stage now
 swaps each tile pin's delay chain faster until hold into the tile is met.
 Balancing the leaves again on the global route's estimate would remove the

@@ -18,51 +18,65 @@ the integration notes.
 
 ## Status
 
-The design is **signed off** at both levels, and release 1.0 is the
-build of run R26 at commit e4ecfab. Both levels' `signoff run --release`
-give SIGNOFF PASS: the filter tile with 28 checks and the top with 30,
-each with the record check against `runs/signoff.csv` (written by run
-R25's `--record` run; every figure equal). They ran in one `make signoff
-SIGNOFF_RECORD=--release` from a clean clone of e4ecfab, whose build
-folder held R25's stages: the tile's stages and the top's up to detailed
-routing had the same inputs and were taken from it, and the top's ECO and
-final stages ran again. R25 had built everything from an empty build
-folder at commit 6dab7f1. In the same run, flat timing, the four-state
-reset simulation, the reset structure check, the scan shift simulations
-of both levels, the measured power of each workload and the targets
-script pass (record R26).
+The RTL at commit 081e9c8 holds the read ports' fix for a short exchange
+reset pulse (section RTL freeze below), and run R27 built both levels
+again from an empty build folder with it, in two passes of `make signoff
+SIGNOFF_RECORD=--record` in one clone: the first at commit ceaaea2, whose
+top route left five router markers, and the second at 12be90c, which ran
+the top's route stage again with up to nine router iterations, and the
+stages after it.
 
-R25's one router marker, an M3 spacing marker between `net12504` and a
-VSS via stack's pad, is cleared in the top's ECO stage, which now takes
-out a supply via stack at its rail-to-strap crossing where the route
-stage leaves a spacing marker against its pads, and checks the window
-with the router's rule checker before and after (`flow/scripts/supply_trim.tcl`;
-`make supply-trim-damaged` shows it stopping on bad marker reports). The
-cause, M5 straps off the M3 track grid, is still in the grid (records R23
-and R26).
+- The filter tile is **signed off**: `signoff run --record` gives SIGNOFF
+  PASS with 27 checks, with figures equal to R25's record.
+- The top is **not signed off**: its `signoff run --record` gives SIGNOFF FAIL with
+  28 checks passed; routing, DRC, LVS, equivalence, slack, electrical and
+  IR among them pass. It fails on the port skew at FF, 59.0 ps against 50 ps at
+  `g_read[1].u_port.capture_valid` (36 of 320 port registers over): the
+  read ports' capture registers, on the always-on tree padded to the tree
+  stage's target at SS, come 28.1 ps ahead of the clock's mean at SS,
+  44.6 ps at TT and 59.0 ps at FF (record R27, section 6.3).
+  `signoff/pending` lists the item.
+- In the second pass, flat timing, the four-state reset simulation, the
+  reset structure check, the scan shift simulations of both levels, the
+  measured power of each workload and the targets script pass.
 
-`signoff/pending` lists no item: nothing fails at either level.
+Release 1.0 (below) is the build of run R26 at commit e4ecfab, signed off
+at both levels with `--release`, whose RTL predates the fix: its read
+ports can take a read that is never answered and show an old response
+again after an `exch_rst_n` pulse that covers fewer than two `exch_clk`
+edges. No build with the fix is signed off yet.
+
+The top's ECO stage takes out a supply via stack where the route stage
+leaves a spacing marker against its pads, and checks the window with the
+router's rule checker before and after (`flow/scripts/supply_trim.tcl`;
+`make supply-trim-damaged` shows it stopping on bad marker reports). It
+cleared R25's one marker in R26; R27's second route left no marker, so it
+did nothing there. The step stays in the stage, since its cause, M5 straps
+off the M3 track grid, is still in the grid (records R23 and R26); it acts
+only on markers of that class.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
-figure. Sign-off figures come from the `signoff` command's own extraction.
+figure: run R27 for the current design, and R26 (release 1.0) where R27
+did not measure. Sign-off figures come from the `signoff` command's own extraction.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, `signoff run --release` on the routed tile (SIGNOFF PASS) | R26 e4ecfab |
-| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R26 e4ecfab |
-| Setup at SS with OCV, top | slack >= 0 | +14.1 ps, `signoff run --release` (SIGNOFF PASS); flat run +14.1 ps | R26 e4ecfab |
-| Hold at SS, TT and FF, top | slack >= 0 | +10.4 ps SS, +12.6 ps TT, +6.8 ps FF, both modes, sign-off; flat run +10.8 ps SS, +2.1 ps FF | R26 e4ecfab |
+| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, `signoff run --record` on the routed tile (SIGNOFF PASS), as in R26's `--release` run | R27 ceaaea2 |
+| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R27 ceaaea2 |
+| Setup at SS with OCV, top | slack >= 0 | +15.7 ps, `signoff run --record` (SIGNOFF FAIL on the port skew alone); flat run +15.7 ps | R27 12be90c |
+| Hold at SS, TT and FF, top | slack >= 0 | +8.3 ps SS, +14.0 ps TT, +0.6 ps FF, both modes, sign-off; flat run +9.0 ps SS, +0.6 ps FF | R27 12be90c |
+| Port skew, top | at most 50 ps from the clock's mean | 34.4 ps SS, 44.6 ps TT, **59.0 ps FF (missed)**, sign-off | R27 12be90c |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R26; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.4% routed top (267 cells), 0.1% of the block | R26 e4ecfab |
-| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R26 e4ecfab (floorplan of R18) |
-| Channels between tiles | at most 12 um | 6.048 um | R26 e4ecfab |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.162% VDD, 2.465% VSS, summed from the top (1.390%, 1.670%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R26 e4ecfab |
-| Idle and partial-load power | at most 15% and 40% of full load | 3.1% and 33.1% of 79.83 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R26 e4ecfab |
-| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R26 |
-| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R26 |
-| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R26 |
-| Cells at the top | 17,000 (estimate) | 63,544 routed, 8,487 um2, of them 26,452 buffers (1,160 port buffers) | R26 e4ecfab |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.5% routed top (289 cells), 0.1% of the block | R27 12be90c |
+| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R27 12be90c (floorplan of R18) |
+| Channels between tiles | at most 12 um | 6.048 um | R27 12be90c |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.047% VDD, 2.106% VSS, summed from the top (1.299%, 1.382%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R27 12be90c |
+| Idle and partial-load power | at most 15% and 40% of full load | 3.3% and 33.2% of 80.20 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R27 12be90c |
+| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R27 |
+| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R27 |
+| Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R27 |
+| Cells at the top | 17,000 (estimate) | 64,037 routed, 8,529 um2, of them 26,942 buffers | R27 12be90c |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
 | Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
@@ -72,7 +86,7 @@ the generated cases and the twelve-run bench, which passes with the mutant
 and coverage checks in CI; constraints of both modes at both levels; scan
 chains stitched by location and their shift simulation, which passes on
 both levels' routed databases; both levels from synthesis to GDS and
-`signoff run --release`; the input strips with a port buffer for each bus
+`signoff run --release` in R26 (release 1.0); the input strips with a port buffer for each bus
 input; `make handoff`, which builds the hand-off views from the final
 databases (section 7 of the integration notes), built from R26; the
 measured power of every part of the block in each workload (`make
@@ -80,8 +94,8 @@ power-workloads`); the clock arrival by register group (`make
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open, none of it a sign-off miss, each a weakness of the flow
-that a later run may meet:
+What is open: the top's port skew at FF in R27 (above), and the following
+weaknesses of the flow, which a later run may meet:
 
 - The top's M5 straps miss the M3 track grid, so each via stack's M3 pads
   close tracks (record R23, section 5). The ECO stage clears a marker
@@ -95,9 +109,10 @@ that a later run may meet:
   (`reports/eco/after/summary.txt`) shows a stale setup WNS after the
   swaps while its path lists are current (records R16 and R23); the final
   stage's new session is not affected.
-- The port skew and the tile pins' hold pass in R26 but rest on how
-  routing moves the gated trunk against the padded leaves; a re-balance
-  at global route is proposed (record R23).
+- The port skew fails at FF in R27 (above), and the tile pins' hold
+  rests on how routing moves the gated trunk against the padded leaves;
+  a re-balance at global route is proposed (record R23), and the padded
+  leaves need a balance at FF as well as at SS (record R27).
 - The insertion delay of about 860 ps at SS is set by the latest branch,
   to which every other leaf is padded; a shallower tree is a later job
   (specification, section 3.3).
@@ -106,7 +121,7 @@ that a later run may meet:
 
 The RTL was frozen at commit ab3cf5a, whose RTL and bench are those of
 commit a786c1d. Later RTL changes need a reason from a report, a review or a
-failing test. One has been made since, at commits af0febb, 4abefc6 and
+failing test. Two have been made since. The first, at commits af0febb, 4abefc6 and
 8114b45: the enable of the block-root gate, which missed setup by 105.9 ps
 at sign-off in run R14 and could not close as a combinational enable under
 the tree below the gate (records R08 to R14), is now a register beside the
@@ -115,6 +130,17 @@ next edge, except that the read ports' term leaves out a response taken in
 the same cycle, so the gate passes the same edges as before and one more
 after the last response of a burst. The bench, coverage and mutant checks
 pass unchanged.
+
+The second, at commit 081e9c8, gates the read ports' `rd<r>_req_ready` and
+`rd<r>_rsp_valid` with the exchange reset's second settling flop as well,
+so that they stay low from the fall of `exch_rst_n` until the logic leaves
+reset for a pulse of any width (specification, section 4). Before it, a
+pulse that covered fewer than two `exch_clk` edges let the early reset
+rise again before the internal reset asserted: a held response was shown
+again and a request taken at the edge at which the logic entered reset
+was never answered. The bench's `exch_reset` run now pulses the pin inside
+one cycle and across one edge with reads in flight, and fails on the
+earlier RTL (commit 4b905a7). Both levels were built again in run R27.
 
 ## Release 1.0
 
@@ -194,7 +220,12 @@ which runs the others. From a clean checkout with an empty build folder,
 parts on the 15 cores of the current machine (run R25, commit 6dab7f1;
 the tile's detailed routing 67 minutes, the top's global route 33 minutes
 and detailed routing 95 minutes, the top's sign-off run 74 minutes), and
-3 hours 33 minutes on the earlier one (run R18). With the stages up to the
+3 hours 33 minutes on the earlier one (run R18). On the machine of run
+R27, the first pass built both levels from an empty build folder in
+about 2.5 hours up to the top's sign-off run (the tile's detailed
+routing 40 minutes, the top's 48), and the second pass, from the top's
+route stage on, took 2 hours 8 minutes with the top's sign-off run
+(about 40 minutes) and every part after it. With the stages up to the
 top's detailed routing taken from the build cache, it took 3 hours 7
 minutes (run R26, commit e4ecfab; the top's sign-off run with `--release`
 78 minutes). `make
