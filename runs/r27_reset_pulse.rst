@@ -86,11 +86,12 @@ by 17.5 ps at global route on a path whose cells were all SLVT already, so
 that the gate's own setup time was the part left to move; in a probe on
 that start's placed database an LVT gate took 29 ps off that check. In
 R27 the stage swapped that gate from RVT to LVT, and sign-off's
-equivalence check passed with it. The supply trim of record R26 stays in the stage:
-it acts on each spacing marker between a supply via stack's pads and a
-signal wire that the route stage leaves, whose cause, M5 straps off the
-M3 track grid, is still in the grid.
-In R27's first pass it read five markers and cleared none, since none lay
+equivalence check passed with it.
+
+The supply trim of record R26 stays in the stage: it acts on each spacing
+marker between a supply via stack's pads and a signal wire that the route
+stage leaves, whose cause, M5 straps off the M3 track grid, is still in
+the grid. In R27's first pass it read five markers and cleared none, since none lay
 against a supply via stack's pads (section 6.1); the second pass's route
 left no marker.
 
@@ -118,17 +119,17 @@ gds         5 s         26 s          29 s
 
 The second pass's route took 756 s more than the first for its three
 more iterations and for running beside the tile's sign-off runs and the
-first pass's sign-off copy (section 6). The first pass's stages ran with
-the machine otherwise idle but for a CI-like ``make test`` at nice 15 during
-the tile's route (``make test CORES=3 NUM_THREADS=2`` in a clean clone of
-ceaaea2 with an empty HOME: passed in 15 minutes 31 seconds).
+first pass's sign-off copy (section 6). Beside the first pass's stages
+ran only its own tile sign-off runs and, during the tile's route, a CI-like
+``make test CORES=3 NUM_THREADS=2`` at nice 15 in a clean clone of
+ceaaea2 with an empty HOME, which passed in 15 minutes 31 seconds.
 
 5. Tile
 =======
 
 The tile's stages had the same inputs as in R25 and R26 and gave the same
-figures: 24,836 cells and 3,704.1 um2, hold +15.7 ps at SS and +8.7 ps at
-FF in the flow's final timing, and no router marker after seven
+figures: 24,836 cells and 3,704.1 um2, hold +8.7 ps at FF in the flow's
+final timing, and no router marker after seven
 iterations (7,989, 1,193, 1,026, 35, 12, 12 and 0). The tile's sign-off run
 with ``--record`` gave SIGNOFF PASS with 27 checks in each pass, and the
 figures it wrote equal R25's record, so ``signoff.csv``'s tile rows did
@@ -173,8 +174,8 @@ extraction, with 64,037 cells and 8,528.8 um2.
 
 The first pass was stopped when the top's sign-off run started, since its
 routing check would fail on the five markers. A ``signoff run -j 3`` on a
-copy of that top's databases, in a clone at the same commit, passed 23 checks, among them equivalence,
-LVS, slack, electrical, power, IR and the gate-level bench, and failed two
+copy of that top's databases, in a clone at the same commit, passed 23
+checks, among them equivalence, LVS, slack, electrical, power, IR and the gate-level bench, and failed two
 before it was stopped, after 62 minutes, with the drc check and the
 project checks not yet reported: routing, on the end-of-line markers (the
 VDD spacing marker was not among its items), and clocks, on the port skew
@@ -282,6 +283,8 @@ TT    658.5       614.5              -44.0
 FF    552.8       494.3              -58.5
 ====  ==========  =================  ==========
 
+The second pass's sign-off gave -28.1, -44.6 and -59.0 ps.
+
 R26's FF port skew was 44.1 ps with the same tree stage; R27's new
 synthesis netlist gave a new tree, whose padded leaves came out earlier
 against the mean.
@@ -294,13 +297,13 @@ where the leaf's latest register came more than 40 ps after the mean at
 SS, or where hold into the leaf's registers or setup from them fell under
 the stage's margins (5 and 10 ps) from above them. On the flow's
 extraction it found 31 leaves, and swapped 124 pads. Each swap gained
-about 2.4 ps at FF, and hold into the leaf stopped most leaves after 2 to
-10 swaps. The leaf of ``g_read[1].u_port.capture_valid``
+about 2.4 ps at FF, and hold into the leaf, or for some leaves setup from
+it, stopped each leaf after 0 to 10 swaps. The leaf of ``g_read[1].u_port.capture_valid``
 (``clock_leaf_20``) moved 9.6 ps at FF in four swaps; a fifth would have
 taken hold into its registers from 40.6 ps at the start to 1.6 ps. From
-the sign-off offset of -58.5 ps that would leave about -49 ps against the
-50 ps limit. The trial gave too
-little margin to spend a run on it and was not committed. A fix at the
+the second pass's sign-off offset of -59.0 ps that would leave about
+-49 ps against the 50 ps limit. The trial gave too little margin to spend
+a run on it and was not committed. A fix at the
 cause is for the tree stage to balance the always-on leaves at FF as well
 as at SS: pads whose delay falls from SS to FF as the trunk's does, or the
 always-on tree fed from a later point of the trunk with fewer pads.
