@@ -114,6 +114,16 @@ TILE_CLOCK_MARGIN = 30
 CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CLOCK_DELAY_PS   = 34
 
+# The free leaves (no clock gate or trunk above them) are padded with SLVT
+# delay buffers, whose chain keeps more of its SS delay at FF, and aimed
+# later than the mean of all registers by the delay that the trunk's nets
+# gained from this stage's estimate to routing in run R27 (26 ps at SS, 27
+# at TT, 28 at FF, relative to the free leaves), so that they sit near the
+# mean at every corner after routing. See the tree stage's script.
+CLOCK_FREE_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+CLOCK_FREE_DELAY_PS     = 26
+CLOCK_FREE_ROUTE_PS     = 26
+
 # Each bank clock pin joins the tree 60 ps ahead of its write registers, so
 # that the bank's 50 ps hold is met at its 138 inputs without hold buffers.
 # The pin buffer and its wire took 70 to 79 ps in run R08, and delay
@@ -163,6 +173,7 @@ CLOCK_GROUPS   = always-on "u_phase.* u_exch_reset_hold.* g_link*tile_*" \
 
 CTS_VARS       = FALSE_PATH_ENDPOINTS CTS_SCRIPT ROOT_GATE CLOCK_PORTS TRUNK_COLUMNS TRUNK_BUFFER \
                  TAP_BUFFER TILE_CELL TILE_CLOCK_MARGIN CLOCK_DELAY_BUFFER CLOCK_DELAY_PS \
+                 CLOCK_FREE_DELAY_BUFFER CLOCK_FREE_DELAY_PS CLOCK_FREE_ROUTE_PS \
                  BANK_CELL BANK_CLOCK_PIN BANK_CLOCK_LEAD BANK_CLOCK_BUFFER BANK_BUFFER_PS \
                  BANK_CLOCK_RADIUS CLOCK_WIRE_PS_PER_UM ENABLE_CONE_DEPTH ENABLE_TREE_LOADS \
                  ENABLE_BRANCH_BUFFER CLOCK_GROUPS SDC_SHIFT EARLY_CONE_LEAD \

@@ -394,15 +394,16 @@ report_cts -out_file $reports/cts.txt
 # Clock arrivals
 # ----------------------------------------------------------------------------
 
-# Latest rising arrival at a pin, in ps, at the slow corner. The timer
-# finds arrivals only when asked for a slack.
-proc arrival {pin} {
+# Latest rising arrival at a pin, in ps, at one corner of this stage, the
+# slow one unless named. The timer finds arrivals only when asked for a
+# slack.
+proc arrival {pin {corner SS}} {
   worst_slack -max
   set latest ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ SS } [$path tag]]} {
+    if {![regexp "^\\S+ $corner " [$path tag]]} {
       continue
     }
     set time [expr {[$path arrival] * 1e12}]
@@ -733,6 +734,114 @@ proc spread_chain {iterm} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Free leaves, balanced at both corners
+# ----------------------------------------------------------------------------
+
+# The free leaves are those of the register tree that no clock gate or trunk
+# tap lies above: the read ports' capture registers, the links' copy
+# registers, the reset and phase registers. Their tree is shallow, so each
+# takes about 20 delay buffers to reach the target, where every other
+# branch goes through the trunk's long wires, whose delay changes little
+# from corner to corner. Padded at SS alone, they came 28 ps ahead of the
+# clock's mean at SS, 45 at TT and 59 at FF after routing (run R27), against
+# the specification's 50 ps on port registers. Two causes: a chain of
+# BUFx4 LVT gives 58% of its SS delay at FF where the trunk's path gives
+# over 60%, which left them 32 ps early at FF already in this stage's
+# estimate; and the trunk's nets took about 26 ps more after routing than
+# estimated here, at every corner, while the free leaves' own nets took
+# less. So the free leaves get SLVT delay buffers, whose chain in place gives
+# 64% of its SS delay at FF (R27's chain of clock_leaf_20 swapped in
+# place: 22.3 and 14.2 ps a buffer at SS and FF, against 26.2 and 15.2),
+# and from the second pass on each one takes the number of them that brings
+# it nearest, at SS and FF alike, to the mean of all registers plus
+# CLOCK_FREE_ROUTE_PS, the trunk's extra delay after routing.
+
+# Leaf entry of each free leaf, with the arrivals of its registers at each
+# corner, and the mean arrival of all the clock port's registers
+proc free_arrivals {port corners} {
+  set leaves [dict create]
+  set all    [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    lassign [branch_of $inst] entry root
+    if {$entry eq "" || $root ne $port} {
+      continue
+    }
+    set pin   [get_pins [$inst getName]/CLK]
+    set times [lmap corner $corners {arrival $pin $corner}]
+    if {"" in $times} {
+      continue
+    }
+    foreach corner $corners time $times {
+      dict lappend all $corner $time
+    }
+    if {[string match clkbuf_regs_* [[$entry getInst] getName]]} {
+      dict lappend leaves [leaf_of $inst] $times
+    }
+  }
+  list $leaves [dict map {corner values} $all {mean $values}]
+}
+
+# Delay of the free delay buffers in place, at each corner
+proc free_pad_delays {master corners} {
+  set delays [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_pad_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach corner $corners {
+      set in  [arrival [get_pins [$inst getName]/A] $corner]
+      set out [arrival [get_pins [$inst getName]/Y] $corner]
+      if {$in ne "" && $out ne ""} {
+        dict lappend delays $corner [expr {$out - $in}]
+      }
+    }
+  }
+  if {![dict size $delays]} {
+    utl::error FLW 141 "no free delay buffer of $master to measure"
+  }
+  lmap corner $corners {mean [dict get $delays $corner]}
+}
+
+# Delay buffers to add (or, below zero, to take out) that bring errors of
+# one leaf at each corner nearest zero at the worst corner, fewest first
+proc pad_steps {errors delays} {
+  set best      0
+  set best_cost ""
+  foreach steps {0 1 -1 2 -2 3 -3 4 5 6 7 8 9 10} {
+    set cost [tcl::mathfunc::max {*}[lmap error $errors delay $delays {expr {abs($error + $steps * $delay)}}]]
+    if {$best_cost eq "" || $cost < $best_cost - 0.5} {
+      set best      $steps
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# Takes out delay buffers of the chain in front of a load pin, last first
+proc remove_before {iterm count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set link [$iterm getNet]
+    set pad  [lindex [lmap pin [$link getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$pad eq "" || ![string match clock_pad_* [$pad getName]] || [llength [$link getITerms]] != 2} {
+      return $i
+    }
+    set net [[$pad findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $link
+    $iterm connect $net
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Balance passes
+# ----------------------------------------------------------------------------
+
 # The target is the latest branch at the first pass. The leaves of every
 # branch are then padded to it one by one: a branch padded as a whole kept
 # the spread of its leaves, and the leaf buffers that split long leaf nets
@@ -740,7 +849,11 @@ proc spread_chain {iterm} {
 # run R17 the always-on registers spread over 149 ps, and the port skew
 # missed by 37 ps at an always-on register. Each delay buffer gives somewhat
 # more than CLOCK_DELAY_PS once placed, so later passes make up what is left.
+# The free leaves are padded so at the first pass too, with their own delay
+# buffer, and at both corners from the second.
 set target 0
+set free_corners {SS FF}
+set free_report  ""
 foreach pass {1 2 3} {
   set pins  [dict create]
   foreach pin $tile_pins {
@@ -751,13 +864,45 @@ foreach pass {1 2 3} {
                   {*}[lmap time [dict values $pins] {expr {$time + $tile_lead}}]]
   }
   set means [branch_means $::env(CLOCK_PORT) leaf]
-  set added 0
+  lassign [free_arrivals $::env(CLOCK_PORT) $free_corners] free all_means
+  set added   0
+  set removed 0
   dict for {entry time} $means {
+    if {[dict exists $free $entry]} {
+      continue
+    }
     set count [expr {int(round(($target - $time) / $::env(CLOCK_DELAY_PS)))}]
     if {$count > 0} {
       insert_before $entry $count $::env(CLOCK_DELAY_BUFFER)
       incr added $count
     }
+  }
+  if {$pass > 1} {
+    set pad_delays [free_pad_delays $::env(CLOCK_FREE_DELAY_BUFFER) $free_corners]
+  }
+  set free_report [format "pass %d: mean of all registers %s ps at %s, free delay buffer %s\n" $pass \
+                     [join [lmap corner $free_corners {format %.1f [dict get $all_means $corner]}] /] \
+                     [join $free_corners /] \
+                     [expr {$pass > 1 ? [join [lmap delay $pad_delays {format %.1f $delay}] /] : "-"}]]
+  append free_report [format "%-44s %9s %s\n" "free leaf" registers "error before (ps at each corner), buffers"]
+  dict for {entry times} $free {
+    set errors [lmap corner $free_corners {
+      expr {[mean [lmap time $times {lindex $time [lsearch $free_corners $corner]}]] -
+            [dict get $all_means $corner] - $::env(CLOCK_FREE_ROUTE_PS)}
+    }]
+    if {$pass == 1} {
+      set count [expr {int(round(($target - [mean [lmap time $times {lindex $time 0}]]) / $::env(CLOCK_FREE_DELAY_PS)))}]
+    } else {
+      set count [pad_steps $errors $pad_delays]
+    }
+    if {$count > 0} {
+      insert_before $entry $count $::env(CLOCK_FREE_DELAY_BUFFER)
+      incr added $count
+    } elseif {$count < 0} {
+      incr removed [remove_before $entry [expr {-$count}]]
+    }
+    append free_report [format "%-44s %9d %s, %+d\n" [string map {\\ {}} [[$entry getInst] getName]] \
+                          [llength $times] [join [lmap error $errors {format %+.1f $error}] /] $count]
   }
   dict for {pin time} $pins {
     set count [expr {int(round(($target - $tile_lead - $time) / $::env(CLOCK_DELAY_PS)))}]
@@ -769,9 +914,26 @@ foreach pass {1 2 3} {
   }
   detailed_placement
   estimate_parasitics -placement
-  utl::info FLW 133 [format "balance pass %d: %d leaves to %.1f ps, tiles %.1f ps ahead, %d delay buffers" \
-                       $pass [dict size $means] $target $tile_lead $added]
+  write_report $reports/free_leaves_pass$pass.txt $free_report
+  utl::info FLW 133 [format "balance pass %d: %d leaves to %.1f ps (%d free), tiles %.1f ps ahead, %d delay buffers added, %d taken out" \
+                       $pass [dict size $means] $target [dict size $free] $tile_lead $added $removed]
 }
+
+# Where the free leaves stand after the last pass
+lassign [free_arrivals $::env(CLOCK_PORT) $free_corners] free all_means
+set text [format "mean of all registers %s ps at %s, aim %s ps later\n" \
+            [join [lmap corner $free_corners {format %.1f [dict get $all_means $corner]}] /] \
+            [join $free_corners /] $::env(CLOCK_FREE_ROUTE_PS)]
+append text [format "%-44s %9s %s\n" "free leaf" registers "error (ps at each corner)"]
+dict for {entry times} $free {
+  set errors [lmap corner $free_corners {
+    expr {[mean [lmap time $times {lindex $time [lsearch $free_corners $corner]}]] -
+          [dict get $all_means $corner] - $::env(CLOCK_FREE_ROUTE_PS)}
+  }]
+  append text [format "%-44s %9d %s\n" [string map {\\ {}} [[$entry getInst] getName]] [llength $times] \
+                 [join [lmap error $errors {format %+.1f $error}] /]]
+}
+write_report $reports/free_leaves.txt $text
 set balance_target $target
 
 # ----------------------------------------------------------------------------
