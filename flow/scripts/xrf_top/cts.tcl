@@ -778,11 +778,29 @@ proc free_arrivals {port corners} {
     foreach corner $corners time $times {
       dict lappend all $corner $time
     }
-    if {[string match clkbuf_regs_* [[$entry getInst] getName]]} {
+    if {[on_free_tree $inst]} {
       dict lappend leaves [leaf_of $inst] $times
     }
   }
   list $leaves [dict map {corner values} $all {mean $values}]
+}
+
+# Whether no clock gate and no trunk buffer lies between a flop and the
+# clock port. The builder's register trees below the trunk taps have roots
+# named like the free tree's (clkbuf_regs_0_trunk_tap_net_*), so the names
+# of the branch entries can't tell them apart.
+proc on_free_tree {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    if {$driver eq ""} {
+      return 1
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match trunk_* [$driver getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 # Delay of the free delay buffers in place, at each corner
