@@ -116,13 +116,16 @@ CLOCK_DELAY_PS   = 34
 
 # The free leaves (no clock gate or trunk above them) are padded with SLVT
 # delay buffers, whose chain keeps more of its SS delay at FF, and aimed
-# later than the mean of all registers by the delay that the trunk's nets
-# gained from this stage's estimate to routing in run R27 (26 ps at SS, 27
-# at TT, 28 at FF, relative to the free leaves), so that they sit near the
-# mean at every corner after routing. See the tree stage's script.
+# later than the mean of all registers by the delay that the registers
+# below the trunk gain against them from this stage's estimate to routing.
+# That was 26 to 28 ps at every corner in run R27, and within 10 ps of
+# nothing in R28's first route, with the free leaves aimed 26 ps late: there
+# the latest read-port capture register stood 40.6 ps after the mean at SS
+# on the route stage's extraction. Routing decides it, so the aim lies
+# midway. See the tree stage's script.
 CLOCK_FREE_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 CLOCK_FREE_DELAY_PS     = 26
-CLOCK_FREE_ROUTE_PS     = 26
+CLOCK_FREE_ROUTE_PS     = 13
 
 # Each bank clock pin joins the tree 60 ps ahead of its write registers, so
 # that the bank's 50 ps hold is met at its 138 inputs without hold buffers.

@@ -755,7 +755,8 @@ proc spread_chain {iterm} {
 # place: 22.3 and 14.2 ps a buffer at SS and FF, against 26.2 and 15.2),
 # and from the second pass on each one takes the number of them that brings
 # it nearest, at SS and FF alike, to the mean of all registers plus
-# CLOCK_FREE_ROUTE_PS, the trunk's extra delay after routing.
+# CLOCK_FREE_ROUTE_PS, an allowance for the trunk's extra delay after
+# routing, which differs from run to run (see the level's settings).
 
 # Leaf entry of each free leaf, with the arrivals of its registers at each
 # corner, and the mean arrival of all the clock port's registers
