@@ -230,8 +230,11 @@ GRT_SETUP_MARGIN = 40
 # run R24, _53829_/Y was within 20% of its 23.04 fF limit on the estimate and
 # came out at 24.08 fF at FF after routing (1.31 times the 18.4 fF that the
 # margin allowed), and the worst slew reached 319 ps of 320 (1.25 times the
-# 256 ps allowed). 30% and 25% cover those ratios with some room.
-GRT_SLEW_MARGIN  = 25
+# 256 ps allowed). 30% and 25% cover those ratios with some room. In run
+# R28's first route, four loads of net10020 (a BUFx3 SLVT from placement's
+# repair, eight loads about 70 um away) came out at 341.7 ps, 1.42 times the
+# 240 ps that 25% allowed; 35% allows 208 ps, and 1.42 times that is 296.
+GRT_SLEW_MARGIN  = 35
 GRT_CAP_MARGIN   = 30
 GRT_VARS         = GRT_SCRIPT SDC_SHIFT PORT_HOLD_MARGIN PORT_HOLD_PORTS GRT_SLEW_MARGIN GRT_CAP_MARGIN \
                    GRT_SETUP_MARGIN
