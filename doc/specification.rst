@@ -221,21 +221,29 @@ bank clock pins (estimate)  exch_clk      8    791.1    807.9    845.4     54.4 
 
 The tree stage pads every leaf to one target with delay buffers, from
 estimated wires. Routing moves the gated trunk against the padded leaves,
-since the tree builder's repeaters on the trunk net route with detours that
-the estimate does not see, so the spread of a run's groups and its mean
-follow its routing: R18's groups spread over 85 to 148 ps at SS and missed
-the port skew, while R24's port registers lie within 50 ps of the mean at
-every corner. In run R27 the read ports' capture registers, on always-on
-leaves padded with about 20 delay buffers each, came 28.1 ps ahead of the
-mean at SS, 44.6 ps at TT and 59.0 ps at FF, and missed the port skew at
-FF: the padding balances the leaves at SS alone (run record R27). The same movement put three tiles' clock pins up to 30 ps
-late against the bus inputs' reference in run R23, and the ECO stage now
-swaps each tile pin's delay chain faster until hold into the tile is met.
-Balancing the leaves again on the global route's estimate would remove the
-dependence on routing (run record R23). The insertion delay of about
-860 ps at SS is set by the latest branch, to which every other leaf is
-padded. The bus inputs meet timing with this depth, and a shallower tree is
-open.
+since the trunk's long nets route with detours that the estimate does not
+see, so the spread of a run's groups and its mean follow its routing: R18's
+groups spread over 85 to 148 ps at SS and missed the port skew, while R24's
+port registers lie within 50 ps of the mean at every corner. The free
+leaves, which have no clock gate and no trunk buffer above them (the read
+ports' capture registers among them), take about 20 delay buffers each, so
+the corners part them most from the mean. They are padded with SLVT delay
+buffers, whose chain keeps about the same share of its SS delay at FF as
+the trunk's paths do, and balanced at SS and FF alike to 13 ps after the
+mean of all registers, an allowance for the trunk's extra delay after
+routing, which was 26 to 28 ps in run R27 and within 10 ps of nothing in
+R28's first route. Padded with LVT buffers at SS alone, the capture
+registers came 59.0 ps ahead of the mean at FF in run R27 and missed the
+port skew; aimed 26 ps late, the latest came 47.0 ps after it at SS in
+R28's first route, and aimed 13 ps late, 35.6 ps after it in the second
+(run record R28). The same movement put three tiles'
+clock pins up to 30 ps late against the bus inputs' reference in run R23,
+and the ECO stage now swaps each tile pin's delay chain faster until hold
+into the tile is met. Balancing the leaves again on the global route's
+estimate would remove the dependence on routing (run record R23). The
+insertion delay of about 860 ps at SS is set by the latest branch, to which
+every other leaf is padded. The bus inputs meet timing with this depth, and
+a shallower tree is open.
 
 The groups are those of the flow's tree stage. The always-on group holds the
 sync and counter, the exchange reset hold and the tile reset registers of

@@ -101,6 +101,13 @@ R27     top       12be90c   route again,   +15.7     0           +8.3 SS,    0  
                             sign-off FAIL                        +0.6 FF
                             (port skew
                             FF)
+R28     top       0db8010   tree on, GDS,  +15.4     0           +11.3 SS,   0         0      63,953, 8,522 um2
+                            sign-off FAIL                        -3.4 FF
+                            (hold FF,
+                            slew SS)
+R28     top       39c96c9   tree on, GDS,  +13.3     0           +18.8 SS,   0         0      64,499, 8,595 um2
+                            sign-off FAIL                        -7.3 FF
+                            (hold FF)
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -155,6 +162,10 @@ The records:
 - R27 both levels rebuilt from a clean clone with the read ports' reset
   fix; the tile signs off, the top's second route pass leaves no marker,
   and the top fails on the port skew at FF (``r27_reset_pulse.rst``)
+- R28 the top's tree stage balances the free clock leaves at SS and FF
+  with SLVT delay buffers; the top rebuilt from its tree twice: the port
+  skew passes at every corner in the first route, which fails on hold at
+  FF and slew at SS; the second route fails on hold at FF alone (``r28_free_leaves.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

@@ -19,26 +19,30 @@ the integration notes.
 ## Status
 
 The RTL at commit 081e9c8 holds the read ports' fix for a short exchange
-reset pulse (section RTL freeze below), and run R27 built both levels
-again from an empty build folder with it, in two passes of `make signoff
-SIGNOFF_RECORD=--record` in one clone: the first at commit ceaaea2, whose
-top route left five router markers, and the second at 12be90c, which ran
-the top's route stage again with up to nine router iterations, and the
-stages after it.
+reset pulse (section RTL freeze below). Run R27 built both levels with it;
+its top failed only the port skew at FF, 59.0 ps against 50 ps, at read-port
+capture registers on the free clock leaves, which the tree stage had padded
+at SS alone. Run R28 (record `runs/r28_free_leaves.rst`) changed the top's
+tree stage to pad the free leaves with SLVT delay buffers and balance them
+at SS and FF alike, and built the top again from its tree stage twice with
+`make signoff SIGNOFF_RECORD=--release`: the first route at commit
+0db8010, the second at 39c96c9 (free leaves aimed 13 ps after the clock's
+mean instead of 26, and a wider slew margin in the global route's repair).
 
-- The filter tile is **signed off**: `signoff run --record` gives SIGNOFF
-  PASS with 27 checks, with figures equal to R25's record.
-- The top is **not signed off**: its `signoff run --record` gives SIGNOFF FAIL with
-  28 checks passed; routing, DRC, LVS, equivalence, slack, electrical and
-  IR among them pass. It fails on the port skew at FF, 59.0 ps against 50 ps at
-  `g_read[1].u_port.capture_valid` (36 of 320 port registers over): the
-  read ports' capture registers, on the always-on tree padded to the tree
-  stage's target at SS, come 28.1 ps ahead of the clock's mean at SS,
-  44.6 ps at TT and 59.0 ps at FF (record R27, section 6.3).
+- The filter tile is **signed off**: `signoff run --release` gives SIGNOFF
+  PASS with 28 checks in both of R28's runs, on the tile of R25 to R27
+  (same inputs and figures).
+- The top is **not signed off**. In R28's first route the port skew
+  passes at every corner (47.0 ps at SS, 34.2 at TT, 27.9 at FF), and
+  sign-off fails on hold at FF (-3.4 ps, one scan path into a read-port
+  register on a free leaf) and on slew at SS (four pins at 341.7 ps
+  against 320 ps). In the second route sign-off fails only on hold at
+  FF, -7.3 ps at one endpoint (`u_phase.run` to `u_phase.count[15]`, both
+  modes); the port skew passes (35.6 ps at SS, 26.5 at TT, 27.6 at FF),
+  as do routing (no marker), DRC, LVS, equivalence, electrical and IR.
   `signoff/pending` lists the item.
-- In the second pass, flat timing, the four-state reset simulation, the
-  reset structure check, the scan shift simulations of both levels, the
-  measured power of each workload and the targets script pass.
+- In the second route, the four-state reset simulation, the reset
+  structure check and the scan shift simulations of both levels pass.
 
 Release 1.0 (below) is the build of run R26 at commit e4ecfab, signed off
 at both levels with `--release`, whose RTL predates the fix: its read
@@ -50,23 +54,24 @@ The top's ECO stage takes out a supply via stack where the route stage
 leaves a spacing marker against its pads, and checks the window with the
 router's rule checker before and after (`flow/scripts/supply_trim.tcl`;
 `make supply-trim-damaged` shows it stopping on bad marker reports). It
-cleared R25's one marker in R26; R27's second route left no marker, so it
-did nothing there. The step stays in the stage, since its cause, M5 straps
+cleared R25's one marker in R26; R27's second route and both of R28's
+routes left no marker, so it did nothing there. The step stays in the stage, since its cause, M5 straps
 off the M3 track grid, is still in the grid (records R23 and R26); it acts
 only on markers of that class.
 
 The following table holds the specification's targets against what has
 been measured so far, with the run record (in `runs/`) and the commit of each
-figure: run R27 for the current design, and R26 (release 1.0) where R27
-did not measure. Sign-off figures come from the `signoff` command's own extraction.
+figure: run R28 for the current design, R27 where R28 did not measure
+(the top's tree stage and later stages changed in R28, the RTL and the
+tile did not), and R26 (release 1.0) where neither did. Sign-off figures come from the `signoff` command's own extraction.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, `signoff run --record` on the routed tile (SIGNOFF PASS), as in R26's `--release` run | R27 ceaaea2 |
 | Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R27 ceaaea2 |
-| Setup at SS with OCV, top | slack >= 0 | +15.7 ps, `signoff run --record` (SIGNOFF FAIL on the port skew alone); flat run +15.7 ps | R27 12be90c |
-| Hold at SS, TT and FF, top | slack >= 0 | +8.3 ps SS, +14.0 ps TT, +0.6 ps FF, both modes, sign-off; flat run +9.0 ps SS, +0.6 ps FF | R27 12be90c |
-| Port skew, top | at most 50 ps from the clock's mean | 34.4 ps SS, 44.6 ps TT, **59.0 ps FF (missed)**, sign-off | R27 12be90c |
+| Setup at SS with OCV, top | slack >= 0 | +13.3 ps, `signoff run --release` (SIGNOFF FAIL on hold at FF alone) | R28 39c96c9 |
+| Hold at SS, TT and FF, top | slack >= 0 | +18.8 ps SS, +17.3 ps TT, **-7.3 ps FF (missed, one endpoint)**, both modes, sign-off | R28 39c96c9 |
+| Port skew, top | at most 50 ps from the clock's mean | 35.6 ps SS, 26.5 ps TT, 27.6 ps FF, sign-off | R28 39c96c9 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R26; CI, every commit |
 | SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.5% routed top (289 cells), 0.1% of the block | R27 12be90c |
 | Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R27 12be90c (floorplan of R18) |
@@ -76,7 +81,7 @@ did not measure. Sign-off figures come from the `signoff` command's own extracti
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R27 |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R27 |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R27 |
-| Cells at the top | 17,000 (estimate) | 64,037 routed, 8,529 um2, of them 26,942 buffers | R27 12be90c |
+| Cells at the top | 17,000 (estimate) | 64,499 routed, 8,595 um2, of them 27,404 buffers | R28 39c96c9 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
 | Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
@@ -94,7 +99,7 @@ power-workloads`); the clock arrival by register group (`make
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: the top's port skew at FF in R27 (above), and the following
+What is open: the top's sign-off in R28 (above), and the following
 weaknesses of the flow, which a later run may meet:
 
 - The top's M5 straps miss the M3 track grid, so each via stack's M3 pads
@@ -109,10 +114,17 @@ weaknesses of the flow, which a later run may meet:
   (`reports/eco/after/summary.txt`) shows a stale setup WNS after the
   swaps while its path lists are current (records R16 and R23); the final
   stage's new session is not affected.
-- The port skew fails at FF in R27 (above), and the tile pins' hold
-  rests on how routing moves the gated trunk against the padded leaves;
-  a re-balance at global route is proposed (record R23), and the padded
-  leaves need a balance at FF as well as at SS (record R27).
+- The port skew and the tile pins' hold rest on how routing moves the
+  gated trunk against the padded leaves: the registers below the trunk
+  gained 26 to 28 ps against the free leaves from the tree stage's
+  estimate to routing in R27, and within 10 ps of nothing in R28's first
+  route, so the tree stage aims the free leaves midway (record R28). A
+  re-balance at global route would remove the guess (record R23).
+- Hold at FF closes by a few ps or misses by a few ps from run to run
+  (R27 +0.6 ps, R28 -3.4 and -7.3 ps), on paths between registers whose
+  clocks lie 90 to 120 ps apart, where the global route's hold repair
+  stops at its setup margin and the ECO stage, which cannot insert
+  cells, has no slower flavour left to swap (record R28).
 - The insertion delay of about 860 ps at SS is set by the latest branch,
   to which every other leaf is padded; a shallower tree is a later job
   (specification, section 3.3).
@@ -140,7 +152,7 @@ rise again before the internal reset asserted: a held response was shown
 again and a request taken at the edge at which the logic entered reset
 was never answered. The bench's `exch_reset` run now pulses the pin inside
 one cycle and across one edge with reads in flight, and fails on the
-earlier RTL (commit 4b905a7). Both levels were built again in run R27.
+earlier RTL (commit 4b905a7). Both levels were built again in run R27, and the top again in R28.
 
 ## Release 1.0
 
@@ -228,7 +240,9 @@ route stage on, took 2 hours 8 minutes with the top's sign-off run
 (about 40 minutes) and every part after it. With the stages up to the
 top's detailed routing taken from the build cache, it took 3 hours 7
 minutes (run R26, commit e4ecfab; the top's sign-off run with `--release`
-78 minutes). `make
+78 minutes). From the top's tree stage on, R28's first route took 95
+minutes of stages (tree 16, global route 23, detailed route 44 minutes)
+and 36 minutes of the top's sign-off run with `--release`. `make
 handoff` took 16 minutes at 3 threads in R25 and in R26. The stages' keys hold the
 checkout's path, so a clone at another path builds every stage again.
 
