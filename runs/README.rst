@@ -80,7 +80,8 @@ R24     both      5e7f326   ECO, GDS,      +11.2     0           +12.0 SS,   0  
                             OPEN (1 pin)
 R25     tile      6dab7f1   sign-off PASS  +30.8     0           +8.7        0         0      24,836, 3,704 um2
                             (clean),
-                            --release PASS
+                            --release
+                            PASS
 R25     top       6dab7f1   GDS, sign-off  +14.1     0           +10.4 SS,   0         1      63,544, 8,487 um2
                             (clean), make                        +6.8 FF
                             signoff

@@ -2,9 +2,9 @@
 .. r28_free_leaves.rst -- free clock leaves balanced at SS and FF
 .. ===========================================================================
 
-=====================================================================
+==========================================================================
 R28 Free clock leaves balanced at SS and FF: the top rebuilt from its tree
-=====================================================================
+==========================================================================
 
 Run R27's top failed one check, the port skew at FF: 59.0 ps against the
 specification's 50 ps at ``g_read[1].u_port.capture_valid``, with 36 of
