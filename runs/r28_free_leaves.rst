@@ -197,7 +197,12 @@ register came 35.6 ps after the mean at SS, and the earliest port register
 DRC, LVS, equivalence, electrical (worst slew 317.4 ps at SS against 320,
 capacitance 20.93 fF against 23.04), IR (1.303% on VDD and 1.381% on VSS,
 estimates on the SRAM's abstract model) and the gate-level bench pass.
-Setup is +13.3 ps at SS, hold +18.8 ps at SS and +17.3 ps at TT.
+Setup is +13.3 ps at SS, hold +18.8 ps at SS and +17.3 ps at TT. Beside
+and after the sign-off run, the four-state reset simulation (66 passed),
+the reset structure check (0 rules failed) and the scan shift simulations
+of the tile's 4 and the top's 40 chains passed; flat timing passed setup
+(+13.3 ps at SS) and hold at SS (+15.7 ps), and failed only on the same
+hold path at FF (-7.3 ps, both modes).
 
 The following table compares R27 and both of R28's routes at sign-off.
 
