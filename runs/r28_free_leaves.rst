@@ -202,7 +202,13 @@ and after the sign-off run, the four-state reset simulation (66 passed),
 the reset structure check (0 rules failed) and the scan shift simulations
 of the tile's 4 and the top's 40 chains passed; flat timing passed setup
 (+13.3 ps at SS) and hold at SS (+15.7 ps), and failed only on the same
-hold path at FF (-7.3 ps, both modes).
+hold path at FF (-7.3 ps, both modes). ``make power-workloads`` and the
+targets script passed: SLVT 1.4% of the top (893 cells) and 0.4% of the
+block; summed drop at 1.25 times full load 2.053% on VDD and 2.104% on
+VSS; idle 4.1% and partial load 33.8% of 80.94 mW of standard-cell power
+(all estimates, on the SRAM's abstract model). ``make signoff`` ended with
+exit status 2 from make, since the top's sign-off run and flat timing
+failed.
 
 The following table compares R27 and both of R28's routes at sign-off.
 

@@ -73,11 +73,11 @@ tile did not), and R26 (release 1.0) where neither did. Sign-off figures come fr
 | Hold at SS, TT and FF, top | slack >= 0 | +18.8 ps SS, +17.3 ps TT, **-7.3 ps FF (missed, one endpoint)**, both modes, sign-off | R28 39c96c9 |
 | Port skew, top | at most 50 ps from the clock's mean | 35.6 ps SS, 26.5 ps TT, 27.6 ps FF, sign-off | R28 39c96c9 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R26; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 0.5% routed top (289 cells), 0.1% of the block | R27 12be90c |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 1.4% routed top (893 cells), 0.4% of the block | R28 39c96c9 |
 | Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R27 12be90c (floorplan of R18) |
-| Channels between tiles | at most 12 um | 6.048 um | R27 12be90c |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.047% VDD, 2.106% VSS, summed from the top (1.299%, 1.382%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R27 12be90c |
-| Idle and partial-load power | at most 15% and 40% of full load | 3.3% and 33.2% of 80.20 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R27 12be90c |
+| Channels between tiles | at most 12 um | 6.048 um | R28 39c96c9 |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.053% VDD, 2.104% VSS, summed from the top (1.303%, 1.381%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R28 39c96c9 |
+| Idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.8% of 80.94 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R28 39c96c9 |
 | Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R27 |
 | Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R27 |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R27 |
