@@ -285,7 +285,9 @@ ECO_HOLD_MARGIN  = 5
 ECO_SETUP_KEEP   = 40
 ECO_PASSES       = 4
 # Before those passes, each tile pin's delay chain is swapped faster until
-# hold into the tile reaches ECO_TILE_HOLD_TARGET (ps).
+# hold into the tile reaches ECO_TILE_HOLD_TARGET (ps). After them, an
+# endpoint still under ECO_HOLD_MARGIN gets its capture clock made earlier
+# by swaps on its clock path (the stage's script says how).
 ECO_TILE_HOLD_TARGET = 10
 ECO_VARS         = ECO_SCRIPT ECO_SETUP_MARGIN ECO_HOLD_KEEP ECO_HOLD_MARGIN ECO_SETUP_KEEP ECO_PASSES \
                    ECO_TILE_HOLD_TARGET TILE_CELL CLOCK_PORT

@@ -237,6 +237,165 @@ foreach {check scenes margin} [list setup SS $::env(ECO_SETUP_MARGIN) hold {SS F
 }
 
 # ----------------------------------------------------------------------------
+# Hold by capture clock swap
+# ----------------------------------------------------------------------------
+
+# An endpoint that still misses hold after these passes has no slower
+# flavour left on its data path that setup allows. Its capture register
+# is then tried one step slower, and the clock cells above it one step
+# faster, one at a time from the register back, up to the first trunk cell
+# or a net that also clocks a macro. A swap is undone where a check at the
+# registers and clock gates below the cell falls under its margin
+# (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN) and below where it stood, and the walk
+# ends there. In run R28 u_phase.run to u_phase.count[15] missed hold at FF
+# by 7.3 ps: the launch register sat on a free leaf 120 ps ahead of the
+# capture register, whose setup had 105 ps to spare, and the one cell on
+# the path with a slower flavour left had 19.7 ps of setup.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return -code error "$net clocks a macro"
+    }
+    set name [$master getName]
+    if {[regexp {^ICG} $name]} {
+      lappend sinks $inst
+    }
+    if {[regexp {^(BUF|INV|ICG)} $name]} {
+      lappend sinks {*}[clock_sinks [[$inst getFirstOutput] getNet]]
+    } elseif {![regexp {^ICG} $name]} {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+
+# Worst setup into and from the sinks at SS, and hold into and from them at
+# SS and FF (ps)
+proc sink_slacks {sinks} {
+  set cells {}
+  set registers {}
+  foreach inst $sinks {
+    set cell [get_cells [$inst getName]]
+    lappend cells $cell
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend registers $cell
+    }
+  }
+  set inputs [get_pins -of_objects $cells -filter "direction == input && lib_pin_name != CLK"]
+  set slacks {}
+  foreach {delay direction scene} {max to SS max from SS min to SS min to FF min from SS min from FF} {
+    set objects [expr {$direction eq "to" ? $inputs : $registers}]
+    set worst 1e30
+    if {[llength $objects]} {
+      foreach path_end [find_timing_paths -path_delay $delay -$direction $objects -scenes $scene \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+      }
+    }
+    lappend slacks $worst
+  }
+  return $slacks
+}
+
+proc slacks_hold {before after} {
+  set margins [list $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+                 $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)]
+  foreach old $before new $after margin $margins {
+    if {$new < min($old, $margin)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc endpoint_hold {pin} {
+  set worst 1e30
+  foreach scene {SS FF} {
+    foreach path_end [find_timing_paths -path_delay min -to $pin -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+# One step of the walk: 1 for a swap kept, 0 for a cell with no flavour to
+# go to, -1 for a swap undone or a cell above a macro's clock.
+proc clock_swap {inst flavours pin} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]
+      || ![dict exists $flavours $flavour]} {
+    return 0
+  }
+  set other [[ord::get_db] findMaster $stem[dict get $flavours $flavour]]
+  if {$other eq "NULL" || [pin_shapes $master] ne [pin_shapes $other]} {
+    return 0
+  }
+  if {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set sinks [list $inst]
+  } elseif {[catch {clock_sinks [[$inst getFirstOutput] getNet]} sinks]} {
+    return -1
+  }
+  set before [sink_slacks $sinks]
+  set hold [endpoint_hold $pin]
+  $inst swapMaster $other
+  if {[endpoint_hold $pin] <= $hold || ![slacks_hold $before [sink_slacks $sinks]]} {
+    $inst swapMaster $master
+    return -1
+  }
+  utl::info FLW 159 "[$inst getName]: [$master getName] to [$other getName], [llength $sinks] sinks below"
+  return 1
+}
+
+set late_ends [dict create]
+foreach scene {SS FF} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path_end endpoint]
+    dict set late_ends [get_full_name $pin] $pin
+  }
+}
+dict set swapped clock 0
+dict for {name pin} $late_ends {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set clock [$register findITerm CLK]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  set start [endpoint_hold $pin]
+  set moved [expr {max([clock_swap $register $slower_flavour $pin], 0)}]
+  set net [$clock getNet]
+  while {[endpoint_hold $pin] < $::env(ECO_HOLD_MARGIN)} {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [string match trunk_* [[$output getInst] getName]]} {
+      break
+    }
+    set driver [$output getInst]
+    set step [clock_swap $driver $faster_flavour $pin]
+    if {$step < 0} {
+      break
+    }
+    incr moved $step
+    set input [$driver findITerm [expr {[regexp {^ICG} [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  utl::info FLW 158 [format "%s: %d capture clock cells swapped, hold %.1f to %.1f ps" \
+                       $name $moved $start [endpoint_hold $pin]]
+  dict incr swapped clock $moved
+}
+
+# ----------------------------------------------------------------------------
 # Slew by threshold swap
 # ----------------------------------------------------------------------------
 
@@ -285,7 +444,7 @@ if {[llength [$block getInsts]] != $instances} {
   utl::error FLW 152 "the ECO changed the cell count"
 }
 utl::info FLW 153 "[dict get $swapped setup] cells swapped faster for setup, [dict get $swapped hold] slower for hold,\
-  [dict get $swapped slew] faster for slew"
+  [dict get $swapped clock] on capture clocks for hold, [dict get $swapped slew] faster for slew"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -303,10 +462,11 @@ if {$hold_after < $hold_before && $hold_after < 0} {
 
 set route_markers [llength [read_router_markers $marker_file]]
 set markers [expr {$route_markers - $cleared}]
-write_report $reports/summary.txt [format "%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n" \
+write_report $reports/summary.txt [format "%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n%-22s %8d\n" \
                                      "tile clock swaps" $tile_swaps \
                                      "swapped for setup" [dict get $swapped setup] \
                                      "swapped for hold" [dict get $swapped hold] \
+                                     "capture clock swaps" [dict get $swapped clock] \
                                      "swapped for slew" [dict get $swapped slew] \
                                      "slew pins over after" [sta::max_slew_violation_count] \
                                      "route markers" $route_markers \
