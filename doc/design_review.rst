@@ -192,7 +192,7 @@ the tile's drop is 0.339% on VDD and 0.302% on VSS, the top's 1.380% and
 
 The first full build's landed runs were read for classes of misses and
 weaknesses, with no flow run. The findings are listed in the following
-table, with the run that covers each and its state in run R26.
+table, with the run that covers each and its state in run R29.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ table, with the run that covers each and its state in run R26.
      - Failing case
      - Severity
      - Fix
-     - Covered by, state in R26
+     - Covered by, state in R29
    * - 15
      - The 1,160 exchange bus inputs reach the tile pins with no top-level
        cell. Hold misses by 6.8 ps at SS through the tile's timing view and
@@ -213,8 +213,8 @@ table, with the run that covers each and its state in run R26.
        input, 22 ps more uncertainty at the tile clock pins for the view's
        missing derate, and the hold delay in the strip.
      - sign-off and flat timing, both modes; the port buffer item passes,
-       and hold passes at sign-off (+10.4 ps SS, +6.8 ps FF, run R26) and
-       in flat timing (+10.8 ps SS, +2.1 ps FF), after a hold margin on the tile
+       and hold passes at sign-off (+10.6 ps SS, +3.3 ps FF, run R29) and
+       in flat timing (+10.5 ps SS, +3.3 ps FF), after a hold margin on the tile
        scan outputs and the ECO stage's tile clock pass (record R23)
    * - 16
      - 36 pins over the slew limit after the length repair was taken out of
@@ -224,28 +224,28 @@ table, with the run that covers each and its state in run R26.
        routed database.
      - sign-off electrical check; slew passes after a 90 um repeater
        limit at the tree stage, and capacitance after wider margins at
-       global route (worst 314.5 ps and 19.66 fF, records R25 and R26), pass
+       global route (worst 317.4 ps and 20.93 fF, records R28 and R29), pass
    * - 17
      - Clock slew of 104 ps at TT on 14 bank-select register pins.
      - serious
      - Leaf nets split from 30 um in the tree script, and the clock slew
        at TT reported after the tree.
      - sign-off clocks check; clock slew passes (42.0 ps at TT after the
-       tree, 29.8 ps at sign-off in R26)
+       tree, 28.9 ps at sign-off in R29)
    * - 18
      - The top's VSS drop of 1.928% against its 1.9% share, at a spine
        repeater 7 um from a clock buffer.
      - serious
      - Local grid or density fix at the hot spot.
-     - sign-off ir check; 1.670% on VSS in R26 after the M8 and M9 mesh
+     - sign-off ir check; 1.381% on VSS in R29 after the M8 and M9 mesh
        took twice as many straps (record R21), pass
    * - 19
      - The partial-load ratio rests on two tiles at full and six at idle
        power. Six tiles at full power would give 71% against 40%.
      - serious
      - Each tile copy's power taken from its own activity.
-     - ``make power-workloads`` and ``make targets``; 33.1% measured in
-       R26, pass
+     - ``make power-workloads`` and ``make targets``; 33.8% measured in
+       R29, pass
    * - 20
      - The top's insertion delay is near 800 ps at SS. Every port path pays
        5% of it without common-path credit, and it drives clock power.

@@ -159,7 +159,7 @@ internal resets from the reset pins. Only these two modes are timed.
 
 ``make handoff`` builds the views of the following table for the block, and
 the same views of the tile as its abstract. It has built them from the final
-databases of run R26, which its manifest names.
+databases of run R29, which its manifest names.
 
 ===========  ================================================================
 View         Content

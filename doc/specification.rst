@@ -22,7 +22,7 @@ programming*, and the tile boundary in *Dingo-XRF filter tile*.
 
 A figure taken from a run names the run. The floorplan of section 7 is that
 of run R18, which later runs keep, and the clock figures of section 3.3 are
-those of run R26. A
+those of run R29. A
 figure marked *derived* is computed here from the specification's figures
 or from those of the named run. A figure marked *estimate* rests on the
 SRAM's abstract, typical-only model.
@@ -196,7 +196,7 @@ built. Each then gets a buffer of its own at the pin, fed from the tree net
 below the block-root gate that puts the pin about 60 ps ahead of the bank's
 write registers, as given in section 5.4.
 
-The clock arrival of run R26 by register group is given in the following
+The clock arrival of run R29 by register group is given in the following
 table, in ps. Each figure is the arrival of the active edge at a clock pin,
 midway between its early and late arrival with the derates of the
 constraints, and the skew is the latest less the earliest arrival of the
@@ -207,16 +207,16 @@ tree through the banks' typical-only model, so their row is an estimate.
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
 Group                       Clock     Pins   SS min   SS mean  SS max   SS skew  FF min   FF mean  FF max   FF skew
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
-always-on                   exch_clk     47    832.7    857.7    928.8     96.1    519.4    541.7    599.1     79.8
-bank-writes                 exch_clk   1112    833.8    856.9    885.3     51.5    545.4    558.5    574.4     29.0
-landing                     exch_clk   2408    830.3    856.2    933.3    103.0    539.6    554.7    604.2     64.6
-read-ports                  exch_clk   1728    825.5    839.8    862.7     37.2    514.7    553.9    569.5     54.7
-receive                     exch_clk     84    836.2    845.0    856.1     20.0    503.3    509.1    526.4     23.2
-status                      exch_clk    136    848.7    854.8    873.8     25.1    548.6    555.9    563.5     14.9
-other                       exch_clk   2409    832.5    882.6    935.3    102.8    519.1    569.0    607.0     87.9
-other                       fab_clk     109     89.3    136.3    149.9     60.6     53.3     79.6     88.3     35.1
-tile clock pins             exch_clk      8    553.2    569.7    575.3     22.2    343.9    353.5    363.0     19.2
-bank clock pins (estimate)  exch_clk      8    791.1    807.9    845.4     54.4    519.1    527.1    547.8     28.7
+always-on                   exch_clk     47    827.3    844.4    905.7     78.4    529.7    553.0    596.8     67.1
+bank-writes                 exch_clk   1112    827.2    850.8    886.9     59.6    541.3    562.8    599.1     57.8
+landing                     exch_clk   2408    799.7    841.2    877.7     78.0    514.6    546.2    577.7     63.1
+read-ports                  exch_clk   1728    815.4    842.2    887.0     71.6    529.6    562.8    599.2     69.6
+receive                     exch_clk     84    807.7    825.0    851.4     43.6    488.7    498.2    543.6     54.8
+status                      exch_clk    136    846.8    856.1    877.0     30.2    569.2    575.6    579.2     10.0
+other                       exch_clk   2409    812.8    864.3    906.2     93.4    520.1    562.6    596.9     76.8
+other                       fab_clk     109     87.2    133.5    147.5     60.3     51.9     77.7     85.9     34.0
+tile clock pins             exch_clk      8    539.7    554.2    564.6     24.9    322.3    339.5    351.8     29.5
+bank clock pins (estimate)  exch_clk      8    768.7    795.0    810.9     42.2    504.9    525.9    545.0     40.1
 ==========================  ========  =====  =======  =======  =======  =======  =======  =======  =======  =======
 
 The tree stage pads every leaf to one target with delay buffers, from
@@ -239,8 +239,12 @@ R28's first route, and aimed 13 ps late, 35.6 ps after it in the second
 (run record R28). The same movement put three tiles'
 clock pins up to 30 ps late against the bus inputs' reference in run R23,
 and the ECO stage now swaps each tile pin's delay chain faster until hold
-into the tile is met. Balancing the leaves again on the global route's
-estimate would remove the dependence on routing (run record R23). The
+into the tile is met. For the same reason, an endpoint that still misses
+hold after the ECO stage's data-path swaps has its capture clock made
+earlier by threshold swaps on its clock path, where the registers below
+keep their setup and hold margins (run record R29). Balancing the leaves
+again on the global route's estimate would remove the dependence on
+routing (run record R23). The
 insertion delay of about 860 ps at SS is set by the latest branch, to which
 every other leaf is padded. The bus inputs meet timing with this depth, and
 a shallower tree is open.
@@ -675,7 +679,7 @@ Partial load   two buses kept, without multicast                     partial
 Idle           compute phase with no reads                           idle
 =============  ====================================================  ==========
 
-The power of each workload in run R26, measured at TT with extracted
+The power of each workload in run R29, measured at TT with extracted
 parasitics and each part's own activity, is given in the following table.
 The banks are counted apart, at their Liberty power alone, since their
 model is typical-only (estimate).
@@ -683,9 +687,9 @@ model is typical-only (estimate).
 =============  ==========  =========  ===========  ==========
 Workload       Block (mW)  Of full    Tiles (mW)   Banks (mW)
 =============  ==========  =========  ===========  ==========
-Full load      79.83       100%       37.85        22.55
-Partial load   26.39       33.1%      10.68        22.55
-Idle           2.50        3.1%       0.22         1.03
+Full load      80.95       100%       37.81        22.55
+Partial load   27.36       33.8%      10.67        22.55
+Idle           3.30        4.1%       0.22         1.03
 =============  ==========  =========  ===========  ==========
 
 8.3 Power grid and IR drop
@@ -708,6 +712,8 @@ detailed routing leaves a spacing marker between a signal wire and such a
 pad, the top's ECO stage takes that stack out at its rail-to-strap
 crossing; the rail and the strap keep their other crossings. Run R26 took
 out one VSS stack, at (208.392, 187.380) um, and its drops equal R25's.
+The routes of runs R27 to R29 left no such marker, and their grids are
+whole.
 
 The static drops of the two levels add, and the limit holds at 1.25 times
 full-load power, so the two levels share 3% / 1.25 = 2.4% at full load

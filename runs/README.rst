@@ -109,6 +109,13 @@ R28     top       0db8010   tree on, GDS,  +15.4     0           +11.3 SS,   0  
 R28     top       39c96c9   tree on, GDS,  +13.3     0           +18.8 SS,   0         0      64,499, 8,595 um2
                             sign-off FAIL                        -7.3 FF
                             (hold FF)
+R29     tile      ec72d48   --release      +30.8     0           +8.7        0         0      24,836, 3,704 um2
+                            PASS (R27
+                            stages)
+R29     top       4d20d99   ECO, final,    +13.3     0           +10.6 SS,   0         0      64,499, 8,595 um2
+                            --release                            +3.3 FF
+                            PASS, make
+                            signoff
 ======  ========  ========  =============  ========  ==========  ==========  ========  =====  ===================
 
 The DRC figures of R08 and R10 are router markers after the first
@@ -167,6 +174,10 @@ The records:
   with SLVT delay buffers; the top rebuilt from its tree twice: the port
   skew passes at every corner in the first route, which fails on hold at
   FF and slew at SS; the second route fails on hold at FF alone (``r28_free_leaves.rst``)
+- R29 the top's ECO stage makes the capture clock of a hold endpoint
+  earlier by threshold swaps on its clock path; ``make signoff
+  SIGNOFF_RECORD=--release`` on R28's second route: SIGNOFF PASS with
+  ``--release`` at both levels, release 1.1 (``r29_capture_clock.rst``)
 
 The RTL was frozen at commit ab3cf5a (its RTL and bench are those of
 a786c1d). Timing in R07 comes from the flow's extraction with the

@@ -8,7 +8,7 @@ their match program names. The block top (`xrf_top`) holds the exchange
 cycle counter, an 8x8 write crossbar and eight 256x128 landing banks, two
 read ports for the compute phase and an AHB-Lite configuration slave.
 
-![The block: tiles, banks, input strips and spine logic, run R25 (R26 draws the same picture)](runs/images/xrf_top_block.png)
+![The block: tiles, banks, input strips and spine logic, run R29 (R28's second route draws the same picture)](runs/images/xrf_top_block_r28.png)
 
 The specification is in `doc/`: *Dingo-XRF block specification*
 (structure, clocks, timing plan, floorplan, power and test),
@@ -18,70 +18,59 @@ the integration notes.
 
 ## Status
 
-The RTL at commit 081e9c8 holds the read ports' fix for a short exchange
-reset pulse (section RTL freeze below). Run R27 built both levels with it;
-its top failed only the port skew at FF, 59.0 ps against 50 ps, at read-port
-capture registers on the free clock leaves, which the tree stage had padded
-at SS alone. Run R28 (record `runs/r28_free_leaves.rst`) changed the top's
-tree stage to pad the free leaves with SLVT delay buffers and balance them
-at SS and FF alike, and built the top again from its tree stage twice with
-`make signoff SIGNOFF_RECORD=--release`: the first route at commit
-0db8010, the second at 39c96c9 (free leaves aimed 13 ps after the clock's
-mean instead of 26, and a wider slew margin in the global route's repair).
+Both levels are **signed off** with the read ports' fix for a short
+exchange reset pulse (RTL at commit 081e9c8, section RTL freeze below).
+Run R29 (record `runs/r29_capture_clock.rst`) ran `make signoff
+SIGNOFF_RECORD=--release` at commit 4d20d99 and exited 0:
 
-- The filter tile is **signed off**: `signoff run --release` gives SIGNOFF
-  PASS with 28 checks in both of R28's runs, on the tile of R25 to R27
-  (same inputs and figures).
-- The top is **not signed off**. In R28's first route the port skew
-  passes at every corner (47.0 ps at SS, 34.2 at TT, 27.9 at FF), and
-  sign-off fails on hold at FF (-3.4 ps, one scan path into a read-port
-  register on a free leaf) and on slew at SS (four pins at 341.7 ps
-  against 320 ps). In the second route sign-off fails only on hold at
-  FF, -7.3 ps at one endpoint (`u_phase.run` to `u_phase.count[15]`, both
-  modes); the port skew passes (35.6 ps at SS, 26.5 at TT, 27.6 at FF),
-  as do routing (no marker), DRC, LVS, equivalence, electrical and IR.
-  `signoff/pending` lists the item.
-- In the second route, the four-state reset simulation, the reset
-  structure check and the scan shift simulations of both levels pass.
+- `signoff run --release` gives SIGNOFF PASS on `xrf_tile` (28 checks)
+  and on `xrf_top` (30 checks);
+- flat timing, the four-state reset simulation (66 passed), the reset
+  structure check, the scan shift simulations of the tile's 4 and the
+  top's 40 chains, the measured power of each part and the targets script
+  pass on the same databases.
 
-Release 1.0 (below) is the build of run R26 at commit e4ecfab, signed off
-at both levels with `--release`, whose RTL predates the fix: its read
-ports can take a read that is never answered and show an old response
-again after an `exch_rst_n` pulse that covers fewer than two `exch_clk`
-edges. No build with the fix is signed off yet.
+This is release 1.1 (below). Its top is run R28's second route (commit
+39c96c9; record `runs/r28_free_leaves.rst`), whose tree stage balances the
+free clock leaves at SS and FF and which missed hold at FF by 7.3 ps at one
+endpoint, `u_phase.run` to `u_phase.count[15]`. R29's ECO stage makes the
+capture clock of such an endpoint earlier by threshold swaps on its clock
+path, where the registers below keep their margins, and took that hold to
++3.3 ps.
 
 The top's ECO stage takes out a supply via stack where the route stage
 leaves a spacing marker against its pads, and checks the window with the
 router's rule checker before and after (`flow/scripts/supply_trim.tcl`;
 `make supply-trim-damaged` shows it stopping on bad marker reports). It
 cleared R25's one marker in R26; R27's second route and both of R28's
-routes left no marker, so it did nothing there. The step stays in the stage, since its cause, M5 straps
+routes left no marker, so it did nothing there or in R29. The step stays in the stage, since its cause, M5 straps
 off the M3 track grid, is still in the grid (records R23 and R26); it acts
 only on markers of that class.
 
 The following table holds the specification's targets against what has
-been measured so far, with the run record (in `runs/`) and the commit of each
-figure: run R28 for the current design, R27 where R28 did not measure
-(the top's tree stage and later stages changed in R28, the RTL and the
-tile did not), and R26 (release 1.0) where neither did. Sign-off figures come from the `signoff` command's own extraction.
+been measured, with the run record (in `runs/`) and the commit of each
+figure: run R29 for the released design, R27 where R29 did not measure
+(the tile, whose inputs are unchanged since R27), and earlier runs where
+neither did. Sign-off figures come from the `signoff` command's own
+extraction.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, `signoff run --record` on the routed tile (SIGNOFF PASS), as in R26's `--release` run | R27 ceaaea2 |
-| Hold at SS and FF, tile | slack >= 0 | +8.7 ps at the worst corner, sign-off | R27 ceaaea2 |
-| Setup at SS with OCV, top | slack >= 0 | +13.3 ps, `signoff run --release` (SIGNOFF FAIL on hold at FF alone) | R28 39c96c9 |
-| Hold at SS, TT and FF, top | slack >= 0 | +18.8 ps SS, +17.3 ps TT, **-7.3 ps FF (missed, one endpoint)**, both modes, sign-off | R28 39c96c9 |
-| Port skew, top | at most 50 ps from the clock's mean | 35.6 ps SS, 26.5 ps TT, 27.6 ps FF, sign-off | R28 39c96c9 |
+| Setup at SS with OCV, tile | slack >= 0 | +30.8 ps, `signoff run --release` (SIGNOFF PASS), the routed tile of R27 | R29 ec72d48 |
+| Hold at SS and FF, tile | slack >= 0 | +15.7 ps SS, +10.2 ps TT, +8.7 ps FF, sign-off | R29 ec72d48 |
+| Setup at SS with OCV, top | slack >= 0 | +13.3 ps, `signoff run --release` (SIGNOFF PASS) | R29 4d20d99 |
+| Hold at SS, TT and FF, top | slack >= 0 | +10.6 ps SS, +16.7 ps TT, +3.3 ps FF, both modes, sign-off | R29 4d20d99 |
+| Port skew, top | at most 50 ps from the clock's mean | 35.7 ps SS, 26.5 ps TT, 27.6 ps FF, sign-off | R29 4d20d99 |
 | Uncertainty 30 ps setup, 8 ps hold; port budgets | as specified | in the SDC of both levels, and 22 ps more at the tile clock pins and on the tile scan outputs' hold for the views' missing derate; sign-off sdc check passes | R26; CI, every commit |
-| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 1.4% routed top (893 cells), 0.4% of the block | R28 39c96c9 |
-| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R27 12be90c (floorplan of R18) |
-| Channels between tiles | at most 12 um | 6.048 um | R28 39c96c9 |
-| Static IR drop at 1.25 x full load | at most 3% per rail | 2.053% VDD, 2.104% VSS, summed from the top (1.303%, 1.381%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R28 39c96c9 |
-| Idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.8% of 80.94 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R28 39c96c9 |
-| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R27 |
-| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R27 |
+| SLVT share | at most 32% of cells | 0.0% routed tile (5 cells), 1.4% routed top (897 cells), 0.4% of the block | R29 4d20d99 |
+| Die area | at most 6,400 um2 tile, 126,000 um2 top | 6,307.9 um2 tile, 121,257 um2 top (471.744 x 257.04 um), sign-off goals pass | R29 4d20d99 (floorplan of R18) |
+| Channels between tiles | at most 12 um | 6.048 um | R29 4d20d99 |
+| Static IR drop at 1.25 x full load | at most 3% per rail | 2.053% VDD, 2.104% VSS, summed from the top (1.303%, 1.381%, each within its 1.9% share) and the tile (0.339%, 0.302%); estimate, SRAM abstract model | R29 4d20d99 |
+| Idle and partial-load power | at most 15% and 40% of full load | 4.1% and 33.8% of 80.95 mW standard-cell power of the block, each tile copy measured from its own activity (`make power-workloads`); estimate | R29 4d20d99 |
+| Sustained landing | 8 bank writes per cycle | 8.000 | bench `workload`, a786c1d; sign-off R29 |
+| Landing latency | at most 12 cycles | 8 | bench `latency`, a786c1d; sign-off R29 |
 | Cells per tile | 22,000 (estimate) | 24,836 routed, 3,704 um2 | R07; R27 |
-| Cells at the top | 17,000 (estimate) | 64,499 routed, 8,595 um2, of them 27,404 buffers | R28 39c96c9 |
+| Cells at the top | 17,000 (estimate) | 64,499 routed, 8,595 um2, of them 27,404 buffers | R29 4d20d99 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 19, tile 28 and 19 | R05 a786c1d; CI |
 | Coverage | 90% of lines and branches | top 100% lines, 98.1% branches (the test-mode branch of the reset hold's next value is not reached); tile 100% and 100% | CI |
 
@@ -91,16 +80,17 @@ the generated cases and the twelve-run bench, which passes with the mutant
 and coverage checks in CI; constraints of both modes at both levels; scan
 chains stitched by location and their shift simulation, which passes on
 both levels' routed databases; both levels from synthesis to GDS and
-`signoff run --release` in R26 (release 1.0); the input strips with a port buffer for each bus
-input; `make handoff`, which builds the hand-off views from the final
-databases (section 7 of the integration notes), built from R26; the
+`signoff run --release` with the reset fix in R29 (release 1.1); the
+input strips with a port buffer for each bus input; `make handoff`, which
+builds the hand-off views from the final databases (section 6 of the
+integration notes), built from R29; the
 measured power of every part of the block in each workload (`make
 power-workloads`); the clock arrival by register group (`make
 clock-groups`); the project's own scripts, each seen to fail on a damaged
 input.
 
-What is open: the top's sign-off in R28 (above), and the following
-weaknesses of the flow, which a later run may meet:
+What is open: nothing in `signoff/pending`. The following weaknesses of
+the flow stand, which a later run may meet:
 
 - The top's M5 straps miss the M3 track grid, so each via stack's M3 pads
   close tracks (record R23, section 5). The ECO stage clears a marker
@@ -121,10 +111,14 @@ weaknesses of the flow, which a later run may meet:
   route, so the tree stage aims the free leaves midway (record R28). A
   re-balance at global route would remove the guess (record R23).
 - Hold at FF closes by a few ps or misses by a few ps from run to run
-  (R27 +0.6 ps, R28 -3.4 and -7.3 ps), on paths between registers whose
-  clocks lie 90 to 120 ps apart, where the global route's hold repair
-  stops at its setup margin and the ECO stage, which cannot insert
-  cells, has no slower flavour left to swap (record R28).
+  (R27 +0.6 ps, R28 -3.4 and -7.3 ps, R29 +3.3 ps), on paths between
+  registers whose clocks lie 90 to 120 ps apart, where the global route's
+  hold repair stops at its setup margin. The ECO stage's capture clock
+  swaps closed R28's second route (record R29), but they end at the first
+  trunk cell and at the setup of the registers below, and R29's walk
+  stopped 1.7 ps short of the stage's 5 ps margin; a wider miss, or one
+  whose capture registers have no setup to spare, would need a delay cell
+  that the stage cannot insert.
 - The insertion delay of about 860 ps at SS is set by the latest branch,
   to which every other leaf is padded; a shallower tree is a later job
   (specification, section 3.3).
@@ -152,27 +146,40 @@ rise again before the internal reset asserted: a held response was shown
 again and a request taken at the edge at which the logic entered reset
 was never answered. The bench's `exch_reset` run now pulses the pin inside
 one cycle and across one edge with reads in flight, and fails on the
-earlier RTL (commit 4b905a7). Both levels were built again in run R27, and the top again in R28.
+earlier RTL (commit 4b905a7). Both levels were built again in run R27, the
+top again from its tree stage in R28, and both signed off with it in R29.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e4ecfab's design, built in run R26 (record
-`runs/r26_release.rst`):
+Release 1.1 is the design of run R29, with the read ports' reset fix
+(record `runs/r29_capture_clock.rst`):
 
-- `signoff run --release` gives SIGNOFF PASS on `xrf_tile` (28 checks)
+- `make signoff SIGNOFF_RECORD=--release` at commit 4d20d99 exited 0.
+  `signoff run --release` gives SIGNOFF PASS on `xrf_tile` (28 checks)
   and `xrf_top` (30 checks), with the record check against
-  `runs/signoff.csv` (excerpts `runs/excerpts/xrf_tile_r26_release.txt`
-  and `xrf_top_r26_release.txt`);
+  `runs/signoff.csv` (excerpts `runs/excerpts/xrf_tile_r29_release.txt`
+  and `xrf_top_r29_release.txt`);
 - flat timing, the reset simulation and structure check, the scan shift
   simulations and the targets script pass on the same databases;
 - `make handoff` builds the 32 hand-off views from them into
-  `build/handoff`, whose manifest names R26 (integration notes, section 7).
+  `build/handoff`, whose manifest names R29 (integration notes, section 6).
 
-To rebuild it: `make signoff SIGNOFF_RECORD=--release` and then `make
-handoff` from a checkout of the release commit. From an empty build folder
-this takes about 6.5 hours on 15 cores (run R25); the stages repeat exactly
-at the pinned thread counts. Figures that rest on the banks' abstract,
-typical-only model are marked as estimates throughout.
+R29's build folder held R28's second route (commit 39c96c9) and R27's
+tile, so its stages up to the top's route were taken from it by their
+keys. A checkout of commit 4d20d99 holds every input of those stages, and
+the stages have repeated exactly at the pinned thread counts in earlier
+runs (R25 to R27), but R29's top was not built again from an empty folder.
+
+Release 1.0 is commit e4ecfab's design, built in run R26 (record
+`runs/r26_release.rst`), signed off at both levels in the same way. Its RTL
+predates the reset fix: its read ports can take a read that is never
+answered and show an old response again after an `exch_rst_n` pulse that
+covers fewer than two `exch_clk` edges.
+
+To rebuild a release: `make signoff SIGNOFF_RECORD=--release` and then
+`make handoff` from a checkout of its commit. From an empty build folder
+this takes about 6.5 hours on 15 cores (run R25). Figures that rest on the
+banks' abstract, typical-only model are marked as estimates throughout.
 
 ## Tools
 
@@ -216,7 +223,7 @@ The full build and sign-off run outside CI, since they take hours:
 | `make top-scan-check` | shift simulation of every top chain |
 | `make power-workloads` | the top and its eight tiles linked flat at TT with both levels' parasitics, on the gate-level bench's activity over each workload's window, power summed by part |
 | `make clock-groups` | clock insertion delay and skew by register group at SS and FF, from the top's final netlist and extraction |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of both levels in `build/handoff`, with a manifest (integration notes, section 7) |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of both levels in `build/handoff`, with a manifest (integration notes, section 6) |
 | `make block-image` | the picture of the block above, from the top's final DEF |
 
 The top's ECO stage takes out a supply via stack where the route stage
@@ -243,7 +250,11 @@ minutes (run R26, commit e4ecfab; the top's sign-off run with `--release`
 78 minutes). From the top's tree stage on, R28's first route took 95
 minutes of stages (tree 16, global route 23, detailed route 44 minutes)
 and 36 minutes of the top's sign-off run with `--release`. `make
-handoff` took 16 minutes at 3 threads in R25 and in R26. The stages' keys hold the
+handoff` took 16 minutes at 3 threads in R25 and in R26. In R29, with
+the top's ECO and final stages run again and every other stage taken from
+the build folder, `make signoff` took 1 hour 29 minutes: the tile's
+sign-off and power runs 31 minutes, beside the top's two stages, then the
+top's sign-off run 34 minutes. The stages' keys hold the
 checkout's path, so a clone at another path builds every stage again.
 
 ## Layout of the repository
