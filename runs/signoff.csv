@@ -29,16 +29,16 @@ xrf_top,bench_landing_latency_cycles,8
 xrf_top,bench_partial_bank_writes_per_cycle,2
 xrf_top,bench_partial_end_ns,1396.5
 xrf_top,bench_partial_start_ns,196.5
-xrf_top,cell_area_um2,8528.76
+xrf_top,cell_area_um2,8594.46
 xrf_top,core_area_um2,121257
 xrf_top,die_area_um2,121257
 xrf_top,excepted_endpoints,426
 xrf_top,exceptions,18
-xrf_top,hold_slack_ns,0.000576
+xrf_top,hold_slack_ns,0.00325
 xrf_top,max_delays_ns,13
 xrf_top,period_ns,1
-xrf_top,power_mw,136.273
-xrf_top,setup_slack_ns,0.015679
+xrf_top,power_mw,137.023
+xrf_top,setup_slack_ns,0.01326
 xrf_top,synth_cells,40368
 xrf_top,timed_endpoints,38457
-xrf_top,wire_length_um,917053
+xrf_top,wire_length_um,915527
