@@ -172,7 +172,17 @@ from R29's final databases at 3 threads beside the tile's sign-off run,
 and ``make clock-groups`` gave the table of the specification's section
 3.3 (R29). ``make block-image`` gave a picture byte for byte equal to
 R28's second route (``images/xrf_top_block_r28.png``), which the README
-now shows. RECORDRUN
+now shows. After the release runs, ``signoff run -j 7 --record
+signoff/xrf_top.toml`` on the same databases gave SIGNOFF PASS (29
+checks; the record check does not apply while recording) and wrote the
+top's rows of ``signoff.csv`` (setup +13.26 ps, hold +3.25 ps, 8,594.5 um2
+of cells, 137.0 mW), which until then held R27's. The tile's rows stay
+R27's, which the tile's release run matched within the record check's
+bounds.
+
+A CI-like ``make test CORES=3 NUM_THREADS=2`` in a clean clone of
+commit 4d20d99 with an empty HOME, at nice 15 beside the top's runs,
+passed in 786 s.
 
 6. Limits of the fix
 ====================

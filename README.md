@@ -158,7 +158,8 @@ Release 1.1 is the design of run R29, with the read ports' reset fix
   `signoff run --release` gives SIGNOFF PASS on `xrf_tile` (28 checks)
   and `xrf_top` (30 checks), with the record check against
   `runs/signoff.csv` (excerpts `runs/excerpts/xrf_tile_r29_release.txt`
-  and `xrf_top_r29_release.txt`);
+  and `xrf_top_r29_release.txt`), whose top rows a `--record` run on the
+  same databases then wrote again;
 - flat timing, the reset simulation and structure check, the scan shift
   simulations and the targets script pass on the same databases;
 - `make handoff` builds the 32 hand-off views from them into
