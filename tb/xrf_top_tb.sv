@@ -312,6 +312,10 @@ module xrf_top_tb;
   int          fab_since_rise;
   bit          ahb_checking;
   int          ahb_ready_low_checks;
+  bit          ahb_ready_high_checks;
+  int          fab_release_edges;
+  real         fab_release_ns;
+  real         fab_edge_ns;
 
   // ==========================================================================
   // Measurements
@@ -876,6 +880,31 @@ module xrf_top_tb;
       if (ahb_ready_low_checks > 0 && ready !== 1'b0)
         fail($sformatf("ahb_hreadyout high in reset (fab_rst_n fell at %0.3f ns, rose at %0.3f ns)",
                        fab_fall_ns, fab_rise_ns));
+
+      // First cycles out of fabric reset
+      // The slave leaves reset at the fourth edge after the rise (Dingo-XRF
+      // interface and programming, section 5.2), so ahb_hreadyout is high
+      // from the fifth edge until a transfer is taken. A rise in the time
+      // step of an edge leaves that edge undefined and fails the run.
+      if (ahb_ready_high_checks && fab_rst_n === 1'b1) begin
+        fab_release_edges++;
+        if (fab_release_edges <= 2 && fab_edge_ns == fab_release_ns) begin
+          fail($sformatf("fab_rst_n rose on a fab_clk edge at %0.3f ns", fab_release_ns));
+          ahb_ready_high_checks = 1'b0;
+        end else if (fab_release_edges > FAB_RELEASE && ready !== 1'b1) begin
+          if (fab_release_edges == FAB_RELEASE + 1)
+            fail($sformatf("ahb_hreadyout low in the first cycle out of fabric reset (fab_rst_n rose at %0.3f ns)",
+                           fab_release_ns));
+          else
+            fail($sformatf("ahb_hreadyout low in cycle %0d out of fabric reset (fab_rst_n rose at %0.3f ns)",
+                           fab_release_edges - FAB_RELEASE, fab_release_ns));
+          ahb_ready_high_checks = 1'b0;
+        end else if (fab_release_edges > FAB_RELEASE && ahb_addr_busy) begin
+          ahb_ready_high_checks = 1'b0;
+        end
+      end
+      fab_edge_ns = $realtime;
+
       if (fab_rst_n !== 1'b1 || fab_reset_seen || !ahb_checking)
         return;
 
@@ -2355,6 +2384,13 @@ module xrf_top_tb;
   always @(negedge fab_rst_n) begin
     fab_reset_seen = 1'b1;
     fab_since_rise = 0;
+    ahb_ready_high_checks = 1'b0;
+  end
+
+  always @(posedge fab_rst_n) begin
+    fab_release_ns = $realtime;
+    fab_release_edges = 0;
+    ahb_ready_high_checks = 1'b1;
   end
 
   always @(negedge fab_clk) begin
@@ -2384,6 +2420,10 @@ module xrf_top_tb;
     ahb_noise = 1'b0;
     ahb_checking = 1'b0;
     ahb_ready_low_checks = 0;
+    ahb_ready_high_checks = 1'b0;
+    fab_release_edges = 0;
+    fab_release_ns = -1.0;
+    fab_edge_ns = 0.0;
     fab_reset_seen = 1'b0;
     fab_since_rise = 0;
     fab_fall_ns = 0.0;
