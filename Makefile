@@ -12,7 +12,7 @@ LEVELS       = xrf_tile xrf_top
 
 SIGNOFF      = signoff run -j $(CORES)
 
-.PHONY: ci test model bench mutants tile-place top-synth early floorplan-check scan-check scan-check-damaged top-scan-check clean
+.PHONY: ci test model faults bench mutants tile-place top-synth early floorplan-check scan-check scan-check-damaged top-scan-check clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -20,9 +20,11 @@ SIGNOFF      = signoff run -j $(CORES)
 
 ci: test
 
-# The cases come first, since the benches read them. The simulations and
-# the flow through placement then run side by side.
-test: model
+# The cases come first, since the benches read them, and the planted faults
+# next, while the build folder that their copies take holds no stage that is
+# being written. The simulations and the flow through placement then run
+# side by side.
+test: model faults
 	$(MAKE) -j 3 --output-sync=target test-parts
 
 .PHONY: test-parts
@@ -40,6 +42,11 @@ model:
 
 bench:
 	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$(level).bench &&) true
+
+# Each [[fault]] of the top's configuration, planted in a copy of the
+# project, must fail the item that it names.
+faults:
+	$(SIGNOFF) signoff/xrf_top.toml --only faults --out $(BUILD)/signoff/xrf_top.faults
 
 mutants:
 	$(foreach level,$(LEVELS),$(SIGNOFF) signoff/$(level).toml --only mutants --out $(BUILD)/signoff/$(level).mutants &&) true

@@ -136,3 +136,13 @@ from   = ["scan_in"]
 to     = ["u_tile*.scan_in"]
 modes  = ["func"]
 reason = "scan inputs reach no register while scan_en is low"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A ready flag left out of the fabric reset shows at the ports only in the
+# one cycle after the slave leaves reset.
+[[fault]]
+patch = "tests/faults/ahb_ready_reset.patch"
+fails = "bench:run/test=fab_reset"
