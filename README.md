@@ -119,6 +119,12 @@ the flow stand, which a later run may meet:
   stopped 1.7 ps short of the stage's 5 ps margin; a wider miss, or one
   whose capture registers have no setup to spare, would need a delay cell
   that the stage cannot insert.
+- The bench judges `ahb_hreadyout` low in every fabric reset after the
+  first, but not during the power-on reset. Its check that the slave is
+  ready from the first cycle out of reset until a transfer is taken has
+  failed on a design fault only in that first cycle: after every later
+  reset a waiting transfer is taken there, and the later cycles were
+  seen to fail only on a forced low in a scratch copy of the bench.
 - The insertion delay of about 860 ps at SS is set by the latest branch,
   to which every other leaf is padded; a shallower tree is a later job
   (specification, section 3.3).
@@ -171,6 +177,15 @@ keys. A checkout of commit 4d20d99 holds every input of those stages, and
 the stages have repeated exactly at the pinned thread counts in earlier
 runs (R25 to R27), but R29's top was not built again from an empty folder.
 
+Commits a16e942 and 346fbd6, after the release, add a bench check (the
+slave's `ahb_hreadyout` is high from the first cycle out of every fabric
+reset) and the top's planted fault, and change no RTL, constraint or flow
+file. On them `make test` passes in a clean clone, with the mutant counts of
+the table above, and the new bench passes `signoff run --only gatesim` on
+the top's synthesized netlist from three random starts and from all ones.
+The gate-level runs on the routed netlist and the full sign-off were not
+run again, since no routed database of R29 was in the build folder.
+
 Release 1.0 is commit e4ecfab's design, built in run R26 (record
 `runs/r26_release.rst`), signed off at both levels in the same way. Its RTL
 predates the reset fix: its read ports can take a read that is never
@@ -195,16 +210,19 @@ The test command, which CI runs, is
 
     make test
 
-It checks the reference model and the generated cases, then, side by side,
-runs
+It checks the reference model and the generated cases, and plants each
+fault of the top's configuration (`tests/faults/`) in a copy of the project
+with `signoff run --only faults`, which fails unless the bench item that the
+fault names goes from pass to fail. Then, side by side, it runs
 `signoff run --only lock,design,bench,coverage` and `--only mutants` at both
 levels, takes the tile through placement and the top through synthesis,
 runs `signoff run --early` on both levels, holds the placed tile to the
 floorplan and scan targets with `checks/floorplan.tcl` (also shown failing
 on a damaged copy), and shifts a pattern through every tile scan chain.
-With `CORES=12 NUM_THREADS=8` it took 439 s in a clean clone with an empty
-HOME (commit 38b12e8), and 662 s at commit 44a5ea8 on the same machine
-with nothing else running, and CI, which runs `.ci/run` (the same command,
+With `CORES=12 NUM_THREADS=8` it took 441 s in a clean clone with an empty
+HOME at commit 346fbd6 on the current machine (the faults check 48 s of
+it). On an earlier machine it took 439 s at commit 38b12e8 and 662 s at
+commit 44a5ea8 with nothing else running, and CI, which runs `.ci/run` (the same command,
 after installing its packages) on a clean checkout, passed in 485 s at
 the landing of that commit. Its parts, each run alone on 3 cores at
 commit 35edfda, took 1,462 s one after another: the mutant runs 894 s
@@ -266,6 +284,7 @@ checkout's path, so a clone at another path builds every stage again.
 | `tb/` | top-level bench |
 | `model/` | Python reference model |
 | `tests/cases/` | generated test inputs and expected results, with their generator |
+| `tests/faults/` | patches that plant faults for the top's `faults` check |
 | `constraints/` | SDC of each level by mode |
 | `flow/` | Yosys and OpenROAD scripts by stage, driven by `flow/Makefile` |
 | `checks/` | the project's own checks of targets that `signoff` does not measure |
